@@ -1,0 +1,69 @@
+Gateway-LDPC design review
+==========================
+
+The plan was reviewed against the requirements before design work started, by reviewers who had no part in it and who worked concrete cases through it. A second review of the plan added cases S1 to S4. Each finding below was shown with a failing case, the plan was changed as the fix column says, and the last column names the test, assertion, model check or flow check that covers it. Bench runs are those of ``tb/gateway_ldpc_tb.sv`` (``+test=NAME``), and the core-level bench is ``tb/core/gateway_ldpc_core_tb.sv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With a delay line of one layer addressed by read slot, layer l+1 writes its Q into slot j a few cycles after layer l's last read, while layer l still fetches slot k for its write-back. Any write order other than the read order loses a Q, and a delayed layer-0 write-back loses them even in read order.
+     - high
+     - The delay line holds three layers of 20 slots, word ``(layer count mod 3) x 20 + read slot``, and the sequencer starts no layer whose slots are still being fetched.
+     - core-level bench assertion that no delay-line word is written again before it is read; every bench run uses the real orders
+   * - R2
+     - ``LANES`` between 33 and 63 still takes two cycles per circulant, because a circulant's 64 checks share one word. At 48 lanes a codeword takes about 4,050 cycles.
+     - high
+     - ``LANES`` is 64 or 32 only, and the RTL stops at elaboration for any other value. The engine is built at 64.
+     - workload run's FIGURE lines against the locked goals
+   * - R3
+     - The 40-cycle layer latency was not visible at the ports, so a build with one more slip stage (41 cycles) passed every check.
+     - medium
+     - The sequencer records each codeword's largest layer latency, and the status reply returns it with the lane count. The bench prints it as a FIGURE, and a goal of 2,560 lane-cycles is locked.
+     - core-level bench, which measures the latency from the posterior strobes and compares it with the reply; the locked goal
+   * - R4
+     - The size bar of 1.5 times ``cells`` would admit a netlist far above the planned 80,000 cells.
+     - medium
+     - ``cells`` is 107,000 (bar 160,500), twice the planned count, because synthesis settings alone move the count by half. The planned 80,000 is held by the placed-cell count in the README.
+     - sign-off size check; the README's cell count
+   * - R5
+     - Layers 0 and 6 cover the same columns, so H has a second dependency and rank 510 at most. Random shift sets often leave the parity part below that, and most messages then have no codeword.
+     - high
+     - The specification states rank 510. Only shift sets whose parity part has rank 510 are accepted, the two free parity bits are named and set to 0, and the model asserts ``H c = 0`` for each codeword.
+     - the model's matrix check; the syndrome of every generated codeword
+   * - R6
+     - Slip beliefs go stale when slip is disabled, after reset, or if reloaded in iteration 0. A codeword decoded with slip disabled reported the previous codeword's estimates, and a reload in iteration 0 put the previous codeword's belief into ``Leff_old``.
+     - high
+     - The belief registers are set to the initial belief at every codeword start, the reload runs from iteration 1 only, and a codeword decoded with slip disabled reports every estimate as 0.
+     - ``slip_toggle`` run (slipped, slip disabled, slip enabled again); gate simulation from random and all-ones starts
+   * - R7
+     - Lane-normalized goals pass a 16-lane build, which takes exactly 156,800 lane-cycles per codeword.
+     - medium
+     - A goal ``bench_lanes`` of at least 32 is locked.
+     - the locked goal
+   * - S1
+     - After a reset of one edge, ``in_ready`` stayed high for two more edges while the reset passed the tree, so the sender delivered two columns that the reset then erased, and every later codeword was shifted.
+     - high
+     - ``in_ready`` and ``out_valid`` are cleared directly by ``rst_n`` at the first low edge, and ``in_ready`` rises only after the whole tree has released.
+     - ``reset`` run: a one-cycle reset in mid-traffic, ports checked from that edge, and a beat in the first cycle after ``in_ready`` rises
+   * - S2
+     - A reset of the engine alone in mid-codeword left the sender continuing with column 15, which the engine stored as column 0. Nothing in the stream could realign it.
+     - high
+     - Type 3 marks a codeword's first beat and sets the column count to 0. After reset, and after column 39, type-0 beats are discarded and counted until a type-3 beat arrives.
+     - ``reset`` run with ``reset_after`` vectors (25 discarded beats, then clean codewords); ``config_status`` run
+   * - S3
+     - A status request inside a codeword could be read as answered after that codeword, and with a full request queue the input then stopped for good.
+     - medium
+     - A request is answered after the output of every codeword loaded before it and before that of the codeword being loaded, so no reply waits for input.
+     - ``config_status`` run with a request inside a codeword
+   * - S4
+     - With ``out_ready`` low for 300 cycles at the first status beat, the next codeword's first slip writes overwrote the estimates that were still waiting to be sent.
+     - high
+     - The estimates are copied into the packer during the read-out, and the next read-out waits until the packer has sent them.
+     - ``stalls`` run with a 300-cycle hold at the first status beat
