@@ -1,5 +1,5 @@
 // Registered wrapper of a 128 x 64 two-port register file
-module ldpc_regfile_64x64 (
+module ldpc_regfile_128x64 (
     input  wire        clk,
     input  wire        read_enable,
     input  wire [6:0]  read_address,
