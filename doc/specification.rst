@@ -42,7 +42,7 @@ The model fixes the assignment of columns to these patterns and the 160 shift va
 - no 4-cycle: for any two layers l1, l2 and columns c1, c2 that meet in all four blocks, ``s(l1,c1) - s(l1,c2)`` and ``s(l2,c1) - s(l2,c2)`` differ mod 64;
 - rank. Layers 0 and 6 cover the same columns, so their rows add up to the same word, and the rows of layers 1 to 5 add up to the rows of layer 7. H therefore has rank 510 at most. The search accepts only shift sets for which H and its parity part (columns 32 to 39, a 512 x 512 matrix) both have rank exactly 510, so every 2,048-bit message has a codeword.
 
-The encoder solves ``H_p p = H_i m`` over GF(2). Two parity bits are free (the non-pivot columns of the parity part after Gaussian elimination in column order), and the encoder sets them to 0. The model prints the matrix, the rank and the two free bits, and asserts ``H c = 0`` for every generated codeword. ``model/matrix.py`` writes the schedule ROM and column ROM of the RTL from the same data.
+The encoder solves ``H_p p = H_i m`` over GF(2). Two parity bits are free (the non-pivot columns of the parity part after Gaussian elimination in column order), and the encoder sets them to 0. The free bits are code bits 2,239 (column 34, element 63) and 2,559 (column 39, element 63). The model prints the matrix, the rank and the two free bits, and asserts ``H c = 0`` for every generated codeword. ``model/matrix.py`` writes the schedule ROM and column ROM of the RTL from the same data.
 
 Schedule
 --------
@@ -74,13 +74,15 @@ Layer update
 
 For each check (lane r) of layer l, with the layer's edges j = 0 to 19 in read order, column ``c_j``, shift ``s_j`` and posterior ``P_j = P[c_j][(r + s_j) mod 64]``:
 
-1. ``R_old_j`` from the state stored for this layer and lane in the previous iteration, and the stored edge sign ``e_j``: magnitude ``max((j == index ? min2 : min1) - 2, 0)`` (offset 0.5), sign ``sign_product XOR e_j``. In iteration 0, ``R_old_j`` is 0.
+1. ``R_old_j`` from the state stored for this layer and lane in the previous iteration, and the stored edge sign ``e_j``: magnitude ``min(max((j == index ? min2 : min1) - 2, 0), 15)`` (offset 0.5, limit 3.75), sign ``sign_product XOR e_j``. In iteration 0, ``R_old_j`` is 0.
 2. ``Q_j = sat6(P_j - R_old_j)``, stored as sign ``(P_j - R_old_j) < 0`` and magnitude ``min(|P_j - R_old_j|, 31)``. The sign ``q_j`` is stored as the new edge sign.
 3. Running minimum over j in read order, starting from min1 = min2 = 31, index = 0, sign product = 0: if ``|Q_j| < min1`` then min2 = min1, min1 = ``|Q_j|``, index = j; else if ``|Q_j| < min2`` then min2 = ``|Q_j|``. The sign product is the XOR of all ``q_j``. Ties keep the earlier index.
-4. ``R_new_j``: magnitude ``max((j == index ? min2 : min1) - 2, 0)``, sign ``sign_product XOR q_j``.
+4. ``R_new_j``: magnitude ``min(max((j == index ? min2 : min1) - 2, 0), 15)``, sign ``sign_product XOR q_j``.
 5. ``P_new_j = sat7(Q_j + R_new_j)`` (both as signed values), written back to ``P[c_j][(r + s_j) mod 64]``.
 
-The final state (min1, min2, index, sign product) and the 20 edge signs are stored for the layer's next iteration. In layers 6 and 7, the posterior word of each column passes through the slip node between step 5 and the write.
+The final state (min1, min2, index, sign product) and the 20 edge signs are stored for the layer's next iteration.
+
+The limit of 15 on a check message is ours. With the full range of 29, a converged posterior reaches 60, and Q, which saturates at 31, can no longer hold what the other checks of the column gave. One weak check then drags its columns down, the loss spreads, and the word decays toward its complement, which is also a codeword because every check has even weight. In the model, 27 of 40 clean codewords at an Es/N0 of 13 dB failed that way, against 8 with the limit, and any limit from 11 to 23 behaved alike. In layers 6 and 7, the posterior word of each column passes through the slip node between step 5 and the write.
 
 Posterior initialization and hard decision
 ------------------------------------------

@@ -1,0 +1,265 @@
+"""Writes the port-level test vectors of tests/cases from the stream model."""
+
+import argparse
+import os
+import sys
+
+import numpy as np
+
+from . import channel, decoder, encoder, matrix, stream
+
+COMMAND = "python3 -m model.vectors"
+CASES = os.path.normpath(os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
+IN_SENTINEL = "f" * 65
+OUT_SENTINEL = "f" * 17
+ES_N0_DB = 16.0
+SLIP_ES_N0_DB = 18.0
+CANDIDATES = 64
+MAX_BEATS = 250
+
+
+# Codeword selection
+
+def draw_slip_events(rng, count):
+    """One or two persistent slips, with boundaries inside the codeword."""
+    events = []
+    for _ in range(count):
+        boundaries = sorted(rng.choice(np.arange(8, matrix.COLUMNS), size=rng.integers(1, 3), replace=False))
+        state = 0
+        codeword_events = []
+        for column in boundaries:
+            state = (state + int(rng.integers(1, 4))) % 4
+            codeword_events.append((int(column), state))
+        events.append(codeword_events)
+    return events
+
+
+def pick_codewords(rng, count, es_n0_db, slips=False, penalty=32, slip_enable=True, state=None):
+    """Draws noisy codewords until `count` of them decode to the sent word with their slip
+    states found. With `state` given, each chosen codeword contains that slip state."""
+    chosen = []
+    for _ in range(50):
+        codewords = encoder.encode(encoder.random_messages(rng, CANDIDATES))
+        if slips:
+            states = np.array([channel.slip_states(item) for item in draw_slip_events(rng, CANDIDATES)])
+        else:
+            states = np.zeros((CANDIDATES, matrix.COLUMNS), dtype=np.int64)
+        llr = channel.transmit(rng, codewords, es_n0_db, states=states)
+        result = decoder.decode(llr, penalty=penalty, slip_enable=slip_enable)
+        expected = states if slip_enable else np.zeros_like(states)
+        for index in range(CANDIDATES):
+            if state is not None and state not in states[index]:
+                continue
+            if np.count_nonzero((llr[index] < 0).reshape(-1) != codewords[index]) == 0:
+                continue
+            if not np.array_equal(result.hard[index].reshape(-1), codewords[index]):
+                continue
+            if not np.array_equal(result.estimates[index], expected[index]):
+                continue
+            chosen.append(llr[index])
+            if len(chosen) == count:
+                return chosen
+    raise RuntimeError("no suitable codewords found")
+
+
+def extreme_codewords(rng):
+    codewords = encoder.encode(encoder.random_messages(rng, 2))
+    strongest = np.where(codewords[0] == 1, channel.LLR_MIN, channel.LLR_MAX).reshape(matrix.COLUMNS, -1)
+    silent = np.zeros((matrix.COLUMNS, matrix.SIZE), dtype=np.int64)
+    magnitude = rng.integers(5, 8, size=matrix.BITS)
+    large = np.where(codewords[1] == 1, -magnitude, magnitude)
+    flipped = rng.choice(matrix.BITS, size=12, replace=False)
+    large[flipped] = -large[flipped]
+    return [strongest, silent, large.reshape(matrix.COLUMNS, -1)]
+
+
+# Sets
+
+def clean_set(rng):
+    beats = []
+    for llr in pick_codewords(rng, 3, ES_N0_DB):
+        beats += stream.codeword_beats(llr)
+    beats.append(stream.status_request_beat())
+    return beats
+
+
+def slip_set(rng):
+    beats = []
+    for state in (1, 2, 3):
+        llr = pick_codewords(rng, 1, SLIP_ES_N0_DB, slips=True, state=state)[0]
+        beats += stream.codeword_beats(llr)
+    return beats
+
+
+def slip_toggle_set(rng):
+    first, last = pick_codewords(rng, 2, SLIP_ES_N0_DB, slips=True)
+    middle = pick_codewords(rng, 1, ES_N0_DB, slip_enable=False)[0]
+    beats = stream.codeword_beats(first)
+    beats.append(stream.configuration_beat(stream.DEFAULT_PENALTY, 0))
+    beats += stream.codeword_beats(middle)
+    beats.append(stream.configuration_beat(stream.DEFAULT_PENALTY, 1))
+    beats += stream.codeword_beats(last)
+    beats.append(stream.status_request_beat())
+    return beats
+
+
+def config_status_set(rng):
+    first = pick_codewords(rng, 1, ES_N0_DB)[0]
+    second = pick_codewords(rng, 1, SLIP_ES_N0_DB, slips=True, penalty=48)[0]
+    third = pick_codewords(rng, 1, ES_N0_DB, slip_enable=False)[0]
+    abandoned = pick_codewords(rng, 1, ES_N0_DB)[0]
+
+    beats = [(stream.CODEWORD, stream.pack_column(first[column])) for column in (5, 6, 7)]
+    beats += stream.codeword_beats(first)
+    beats.append(stream.status_request_beat())
+    beats.append(stream.configuration_beat(48, 1))
+
+    second_beats = stream.codeword_beats(second)
+    beats += second_beats[:20]
+    beats.append(stream.configuration_beat(20, 0))
+    beats += second_beats[20:30]
+    beats.append(stream.status_request_beat())
+    beats += second_beats[30:]
+
+    beats += stream.codeword_beats(abandoned)[:12]
+    beats += stream.codeword_beats(third)
+    beats.append(stream.status_request_beat())
+    return beats
+
+
+def extreme_set(rng):
+    beats = []
+    for llr in extreme_codewords(rng):
+        beats += stream.codeword_beats(llr)
+    beats.append(stream.status_request_beat())
+    return beats
+
+
+def workload_set(rng):
+    slipped = pick_codewords(rng, 2, SLIP_ES_N0_DB, slips=True)
+    clean = pick_codewords(rng, 4, ES_N0_DB)
+    beats = []
+    for llr in [clean[0], slipped[0], clean[1], clean[2], slipped[1], clean[3]]:
+        beats += stream.codeword_beats(llr)
+    beats.append(stream.status_request_beat())
+    return beats
+
+
+def reset_after_set(rng):
+    interrupted, first, second = pick_codewords(rng, 3, ES_N0_DB)
+    beats = stream.codeword_beats(interrupted)[15:]
+    beats += stream.codeword_beats(first)
+    beats += stream.codeword_beats(second)
+    beats.append(stream.status_request_beat())
+    return beats
+
+
+SETS = [
+    ("clean", clean_set, "three noisy codewords without slips, then a status request"),
+    ("slip", slip_set, "three codewords with persistent slips of states 1 to 3, slip enabled"),
+    ("slip_toggle", slip_toggle_set,
+     "a slipped codeword, slip disabled for a clean one, slip enabled again for a slipped one, "
+     "then a status request"),
+    ("config_status", config_status_set,
+     "stray codeword beats, configuration beats and status requests between and inside codewords, "
+     "an abandoned codeword, three complete codewords"),
+    ("extreme", extreme_set,
+     "LLRs all at -8 or +7, all zero, and large with twelve wrong signs, then a status request"),
+    ("workload", workload_set, "six codewords back to back, two of them slipped, then a status request"),
+    ("reset_after", reset_after_set,
+     "the last 25 beats of an interrupted codeword, two codewords and a status request"),
+]
+
+
+# Files
+
+def input_line(beat_type, data):
+    return f"{beat_type:x}{data:064x}"
+
+
+def output_line(beat_type, last, data):
+    return f"{last * 4 + beat_type:x}{data:016x}"
+
+
+def write_set(directory, name, beats):
+    assert len(beats) <= MAX_BEATS, (name, len(beats))
+    engine = stream.Engine()
+    outputs = engine.run(beats)
+    with open(os.path.join(directory, f"{name}.in.hex"), "w") as handle:
+        for beat in beats:
+            handle.write(input_line(*beat) + "\n")
+        handle.write(IN_SENTINEL + "\n")
+    with open(os.path.join(directory, f"{name}.out.hex"), "w") as handle:
+        for beat in outputs:
+            handle.write(output_line(*beat) + "\n")
+        handle.write(OUT_SENTINEL + "\n")
+    return engine, outputs
+
+
+def describe(engine):
+    notes = []
+    for llr, penalty, slip_enable, result in engine.results:
+        estimates = "".join(str(int(value)) for value in result.estimates[0])
+        notes.append(f"penalty {penalty}, slip {'on' if slip_enable else 'off'}, "
+                     f"unsatisfied {int(result.unsatisfied[0])}, estimates {estimates}")
+    return notes
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(prog=COMMAND)
+    parser.add_argument("--directory", default=CASES)
+    parser.add_argument("--seed", type=int, default=2025)
+    args = parser.parse_args(argv)
+
+    os.makedirs(args.directory, exist_ok=True)
+    summary = []
+    for number, (name, build, text) in enumerate(SETS):
+        rng = np.random.default_rng([args.seed, number])
+        beats = build(rng)
+        engine, outputs = write_set(args.directory, name, beats)
+        summary.append((name, text, len(beats), len(outputs)))
+        print(f"{name}: {len(beats)} input beats, {len(outputs)} output beats")
+        for note in describe(engine):
+            print(f"  {note}")
+    write_readme(args.directory, summary)
+    return 0
+
+
+def write_readme(directory, summary):
+    rows = [("set", "input beats", "output beats", "content")]
+    rows += [(name, str(inputs), str(outputs), text) for name, text, inputs, outputs in summary]
+    widths = [max(len(row[column]) for row in rows) for column in range(4)]
+    rule = "  ".join("=" * width for width in widths)
+    table = [rule, "  ".join(rows[0][column].ljust(widths[column]) for column in range(4)).rstrip(), rule]
+    for row in rows[1:]:
+        table.append("  ".join(row[column].ljust(widths[column]) for column in range(4)).rstrip())
+    table.append(rule)
+
+    text = f"""Test vectors
+============
+
+These files are generated from the reference model by ``{COMMAND}``, run from the
+repository root, and are not edited by hand. Regenerate them after any change of the model
+or the matrix.
+
+Each set has an input file ``NAME.in.hex`` and an expected output file ``NAME.out.hex``, both
+readable by ``$readmemh``. An input line holds one beat in 65 hex digits. Its first digit is
+``in_type`` and the other 64 are ``in_data[255:0]``, most significant first. An output line
+holds one expected beat in 17 hex digits. Its first digit is ``out_last * 4 + out_type`` and
+the other 16 are ``out_data[63:0]``. Each file ends with a line of all ``f`` digits, and there
+are no other lines.
+
+The expected replies to status requests carry 0 in bits 15:8 and 31:16, because the layer
+latency and the decode cycles depend on timing. The testbench checks those two fields against
+their bounds instead of comparing them. The noisy codewords were drawn at an Es/N0 of
+{ES_N0_DB:g} dB, or {SLIP_ES_N0_DB:g} dB with slips, and kept only when they decode to the
+sent word with every slip state found.
+
+{chr(10).join(table)}
+"""
+    with open(os.path.join(directory, "README.rst"), "w") as handle:
+        handle.write(text)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
