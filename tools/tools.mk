@@ -1,0 +1,19 @@
+# Tool commands of the flow; the Makefile and scripts name only these variables
+
+SYNTH_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+SIM_TOOL := poppy
+EQUIV_TOOL := eqcheck
+
+# Synthesis at the slow corner, LVT and SLVT, macros' views last
+KIT_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_LIBS = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+	$(KIT_LIB_DIR)/fakeregfile_64x64.lib $(KIT_LIB_DIR)/fakeregfile_128x64.lib $(KIT_LIB_DIR)/fakeram7_64x256.lib
+
+# $(call run_synthesis,file list,sdc,netlist,report folder)
+run_synthesis = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3) $(4) $(SYNTH_LIBS)
+
+# $(call run_layout,stage script)
+run_layout = $(LAYOUT_TOOL) -exit $(1)
+
+TOOL_SCRIPTS = tools/tools.mk tools/synth.tcl
