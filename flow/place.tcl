@@ -1,0 +1,42 @@
+# Placement of gateway_ldpc
+
+source flow/views.tcl
+
+read_db $build_dir/power/gateway_ldpc.odb
+read_timing_views
+read_sdc constraints/func.sdc
+set_wire_values
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Repairs may not bring back registers, latches or clock gates of their own.
+set_dont_use {DFF*_ASAP7_75t_* SDFL*_ASAP7_75t_* DHLx*_ASAP7_75t_* DLLx*_ASAP7_75t_* ICG*_ASAP7_75t_*}
+
+# The core keeps over a third of its free area after repair, so a percent of
+# period is priced at 10% of area rather than the default 1.2%.
+set_opt_config -area_per_period 10
+
+set place_density 0.68
+
+# First placement by wire length, for register copies and the scan order
+global_placement -density $place_density
+
+source flow/register_clone.tcl
+source flow/scan_stitch.tcl
+
+# A buffer on every port that switches, for the outside driver and load
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
+
+# Timing-driven placement from the first one
+global_placement -timing_driven -skip_initial_place -density $place_density
+
+estimate_parasitics -placement
+# scan_en is held by case analysis, and repairs leave such a port's net alone
+# unless told: it reaches every scan flop and needs its buffer tree.
+repair_design -case_ports
+repair_timing -setup
+detailed_placement
+check_placement
+
+file mkdir $build_dir/place
+write_db $build_dir/place/gateway_ldpc.odb
+write_def $build_dir/place/gateway_ldpc.def

@@ -1,0 +1,468 @@
+#!/usr/bin/env python3
+"""Holds the floorplan and the placed DEF of gateway_ldpc to its floorplan and scan targets."""
+
+import argparse
+import glob
+import os
+import re
+import sys
+
+KIT = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
+
+TARGET_UTILIZATION = 62.0
+UTILIZATION_TOLERANCE = 1.0
+MACRO_HALO = 2.0
+CHANNEL_MIN = 10.0
+M7_SHARE_MIN = 1.0 / 3.0
+CHAINS = 16
+TOP_SIGNAL_LAYER = "M7"
+LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+
+MACROS = [
+    ("fakeregfile_64x64", "*posterior*u_macro", 7),
+    ("fakeregfile_64x64", "*delay_line*u_macro", 6),
+    ("fakeregfile_128x64", "*check_state*u_macro", 3),
+    ("fakeregfile_64x64", "*slip_belief*u_macro", 1),
+    ("fakeram7_64x256", "*llr_bank*u_macro", 2),
+]
+
+WEST_PORTS = re.compile(r"^(in_.*|rst_n)$")
+EAST_PORTS = re.compile(r"^(out_.*)$")
+SOUTH_PORTS = re.compile(r"^(scan_.*|clk)$")
+BUFFERS = re.compile(r"^(BUF|INV|CKINV|HB)")
+
+
+class Lef:
+    def __init__(self, paths):
+        self.size = {}
+        self.pins = {}
+        self.kind = {}
+        for path in paths:
+            self.read(path)
+
+    def read(self, path):
+        macro = pin = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                    self.pins[macro] = {}
+                elif macro and words[0] == "END" and len(words) > 1 and words[1] == macro:
+                    macro = None
+                elif macro and words[0] == "SIZE":
+                    self.size[macro] = (float(words[1]), float(words[3]))
+                elif macro and words[0] == "CLASS" and pin is None:
+                    self.kind[macro] = " ".join(w for w in words[1:] if w != ";")
+                elif macro and words[0] == "PIN":
+                    pin = words[1]
+                elif macro and pin and words[0] == "DIRECTION":
+                    self.pins[macro][pin] = words[1]
+                elif macro and pin and words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def glob_match(pattern, name):
+    regex = "^" + ".*".join(re.escape(part) for part in pattern.split("*")) + "$"
+    return re.match(regex, name) is not None
+
+
+class Def:
+    def __init__(self, path):
+        self.path = path
+        self.components = {}
+        self.pins = {}
+        self.nets = {}
+        self.rows = []
+        self.tracks = {}
+        self.blockages = []
+        self.special = []
+        self.vias = {}
+        self.signal_layers = set()
+        with open(path) as handle:
+            text = handle.read()
+        text = re.sub(r"#[^\n]*", "", text)
+        self.dbu = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        die = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+        self.die = tuple(int(v) / self.dbu for v in die.groups())
+        for match in re.finditer(r"^\s*ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)", text, re.M):
+            x, y, count, rows, step_x, step_y = (int(v) for v in match.groups())
+            self.rows.append((x / self.dbu, y / self.dbu, (x + count * step_x) / self.dbu, (y + max(rows, 1) * max(step_y, 270)) / self.dbu))
+        for match in re.finditer(r"^\s*TRACKS\s+([XY])\s+(-?\d+)\s+DO\s+(\d+)\s+STEP\s+(\d+)\s+LAYER\s+(\S+)", text, re.M):
+            axis, start, count, step, layer = match.groups()
+            self.tracks[(layer, axis)] = (int(start) / self.dbu, int(count), int(step) / self.dbu)
+        self.parse_sections(text)
+
+    def section(self, text, name):
+        match = re.search(r"^\s*%s\b[^;]*;(.*?)^\s*END %s\b" % (name, name), text, re.M | re.S)
+        if not match:
+            return []
+        return [item.strip() for item in match.group(1).split(";") if item.strip()]
+
+    def point(self, x, y):
+        return int(x) / self.dbu, int(y) / self.dbu
+
+    def parse_sections(self, text):
+        for item in self.section(text, "COMPONENTS"):
+            match = re.match(r"-\s+(\S+)\s+(\S+)(.*)", item, re.S)
+            name, master, rest = match.groups()
+            place = re.search(r"\+\s*(PLACED|FIXED|FIRM|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)", rest)
+            if place:
+                status, x, y, orient = place.groups()
+                self.components[unescape(name)] = (master, status, self.point(x, y), orient)
+            else:
+                self.components[unescape(name)] = (master, "UNPLACED", None, None)
+        for item in self.section(text, "PINS"):
+            match = re.match(r"-\s+(\S+)\s+\+\s+NET\s+(\S+)", item)
+            name, net = match.groups()
+            direction = re.search(r"\+\s*DIRECTION\s+(\S+)", item)
+            layer = re.search(r"\+\s*LAYER\s+(\S+)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", item)
+            place = re.search(r"\+\s*(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)", item)
+            self.pins[unescape(name)] = {
+                "net": unescape(net),
+                "direction": direction.group(1) if direction else None,
+                "layer": layer.group(1) if layer else None,
+                "place": self.point(place.group(2), place.group(3)) if place else None,
+            }
+        for item in self.section(text, "BLOCKAGES"):
+            layer = re.search(r"LAYER\s+(\S+)", item)
+            for rect in re.finditer(r"RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", item):
+                x0, y0, x1, y1 = (int(v) / self.dbu for v in rect.groups())
+                self.blockages.append((layer.group(1) if layer else None, x0, y0, x1, y1))
+        for item in self.section(text, "VIAS"):
+            name = item.split()[1]
+            self.vias[name] = self.via_extents(item)
+        for item in self.section(text, "SPECIALNETS"):
+            self.special.extend(self.wiring(item))
+        for item in self.section(text, "NETS"):
+            match = re.match(r"-\s+(\S+)(.*)", item, re.S)
+            name, rest = match.groups()
+            connections = []
+            for pin in re.finditer(r"\(\s*(\S+)\s+(\S+)\s*\)", rest.split("+")[0]):
+                instance, terminal = pin.groups()
+                if instance == "PIN":
+                    connections.append(("PIN", unescape(terminal)))
+                elif not re.match(r"^-?\d+$", instance):
+                    connections.append((unescape(instance), terminal))
+            self.nets[unescape(name)] = connections
+            for layer in re.findall(r"(?:ROUTED|NEW)\s+(\S+)", rest):
+                self.signal_layers.add(layer)
+
+    def via_extents(self, item):
+        """Half widths and heights of a via's metal, by layer."""
+        extents = {}
+        for rect in re.finditer(r"\+\s*RECT\s+(\S+)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", item):
+            layer, x0, y0, x1, y1 = rect.groups()
+            half = (max(abs(int(x0)), abs(int(x1))) / self.dbu, max(abs(int(y0)), abs(int(y1))) / self.dbu)
+            extents[layer] = tuple(max(a, b) for a, b in zip(half, extents.get(layer, (0.0, 0.0))))
+        rule = re.search(r"CUTSIZE\s+(\d+)\s+(\d+).*?LAYERS\s+(\S+)\s+\S+\s+(\S+).*?CUTSPACING\s+(\d+)\s+(\d+).*?ENCLOSURE\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)", item, re.S)
+        if rule:
+            cut_x, cut_y, bottom, top, space_x, space_y, enc_bx, enc_by, enc_tx, enc_ty = rule.groups()
+            rows, cols = 1, 1
+            rowcol = re.search(r"ROWCOL\s+(\d+)\s+(\d+)", item)
+            if rowcol:
+                rows, cols = int(rowcol.group(1)), int(rowcol.group(2))
+            array_x = cols * int(cut_x) + (cols - 1) * int(space_x)
+            array_y = rows * int(cut_y) + (rows - 1) * int(space_y)
+            extents[bottom] = ((array_x / 2 + int(enc_bx)) / self.dbu, (array_y / 2 + int(enc_by)) / self.dbu)
+            extents[top] = ((array_x / 2 + int(enc_tx)) / self.dbu, (array_y / 2 + int(enc_ty)) / self.dbu)
+        return extents
+
+    def wiring(self, item):
+        """Boxes of special wiring: (layer, x0, y0, x1, y1)."""
+        shapes = []
+        for part in re.split(r"\b(?:ROUTED|NEW|FIXED|COVER)\b", item)[1:]:
+            words = part.split()
+            if not words:
+                continue
+            layer = words[0]
+            width = int(words[1]) / self.dbu if len(words) > 1 and words[1].isdigit() else 0.0
+            points = []
+            last = [None, None]
+            for match in re.finditer(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)|(\S+)", part):
+                if match.group(1) is not None:
+                    x = last[0] if match.group(1) == "*" else int(match.group(1)) / self.dbu
+                    y = last[1] if match.group(2) == "*" else int(match.group(2)) / self.dbu
+                    last = [x, y]
+                    points.append((x, y))
+                elif match.group(3) in self.vias and points:
+                    x, y = points[-1]
+                    for via_layer, (half_x, half_y) in self.vias[match.group(3)].items():
+                        shapes.append((via_layer, x - half_x, y - half_y, x + half_x, y + half_y))
+            for (x0, y0), (x1, y1) in zip(points, points[1:]):
+                half = width / 2.0
+                shapes.append((layer, min(x0, x1) - half, min(y0, y1) - half, max(x0, x1) + half, max(y0, y1) + half))
+        return shapes
+
+
+class Report:
+    def __init__(self):
+        self.failed = 0
+
+    def result(self, name, ok, detail):
+        print("%-5s %-22s %s" % ("PASS" if ok else "FAIL", name, detail))
+        if not ok:
+            self.failed += 1
+
+
+def box_of(layout, lef, name):
+    master, _, place, orient = layout.components[name]
+    width, height = lef.size[master]
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    x, y = place
+    return x, y, x + width, y + height
+
+
+def find_macros(layout, lef):
+    found = {}
+    for master, pattern, count in MACROS:
+        names = sorted(n for n, c in layout.components.items() if c[0] == master and glob_match(pattern, n))
+        found[pattern] = (master, names, count)
+    return found
+
+
+def check_utilization(floorplan, lef, report):
+    if not floorplan.rows:
+        report.result("utilization", False, "no rows in %s" % floorplan.path)
+        return
+    core = (min(r[0] for r in floorplan.rows), min(r[1] for r in floorplan.rows),
+            max(r[2] for r in floorplan.rows), max(r[3] for r in floorplan.rows))
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    used = 0.0
+    for master, _, _, _ in floorplan.components.values():
+        if master not in lef.size:
+            report.result("utilization", False, "no LEF size for %s" % master)
+            return
+        width, height = lef.size[master]
+        used += width * height
+    utilization = 100.0 * used / core_area
+    report.result("utilization", abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
+                  "%.2f%% of the core at the floorplan (target %.0f%% within %.0f)" % (utilization, TARGET_UTILIZATION, UTILIZATION_TOLERANCE))
+    width = floorplan.die[2] - floorplan.die[0]
+    height = floorplan.die[3] - floorplan.die[1]
+    report.result("outline", abs(width / height - 2.0) < 0.01,
+                  "die %.2f x %.2f um, %.3f:1 with the long edges north and south" % (width, height, width / height))
+    return core
+
+
+def check_macros(layout, lef, core, report):
+    found = find_macros(layout, lef)
+    names = []
+    for pattern, (master, matched, count) in found.items():
+        report.result("macro count", len(matched) == count, "%d of %d %s matching %s" % (len(matched), count, master, pattern))
+        names.extend(matched)
+    bad = [n for n in names if layout.components[n][3] not in ("N", "FN")]
+    report.result("macro orientation", not bad and names, "%d macros in R0 or MY%s" % (len(names) - len(bad), "; not: " + ", ".join(bad) if bad else ""))
+    unplaced = [n for n in names if layout.components[n][1] not in ("FIXED", "FIRM", "PLACED")]
+    report.result("macro placement", not unplaced, "%d macros placed" % (len(names) - len(unplaced)))
+    if unplaced or bad:
+        for name in ("macros in core", "pin channels", "macro halos"):
+            report.result(name, False, "not judged while macros are unplaced or turned")
+        return names
+
+    boxes = {n: box_of(layout, lef, n) for n in names}
+    outside = [n for n, (x0, y0, x1, y1) in boxes.items()
+               if x0 < core[0] - 1e-3 or y0 < core[1] - 1e-3 or x1 > core[2] + 1e-3 or y1 > core[3] + 1e-3]
+    report.result("macros in core", not outside, "%d of %d macros inside the core%s" %
+                  (len(names) - len(outside), len(names), "; not: " + ", ".join(outside) if outside else ""))
+    narrow = []
+    for name, (x0, y0, x1, y1) in boxes.items():
+        pins_east = layout.components[name][3] == "FN"
+        edge = x1 if pins_east else x0
+        space = (core[2] - x1) if pins_east else (x0 - core[0])
+        for other, (ox0, oy0, ox1, oy1) in boxes.items():
+            if other == name or oy1 <= y0 or oy0 >= y1:
+                continue
+            if pins_east and ox0 >= x1 - 1e-6:
+                space = min(space, ox0 - edge)
+            elif not pins_east and ox1 <= x0 + 1e-6:
+                space = min(space, edge - ox1)
+        if space < CHANNEL_MIN:
+            narrow.append("%s %.2f um" % (name, space))
+    report.result("pin channels", not narrow, "pin edges face at least %.0f um%s" % (CHANNEL_MIN, "; not: " + ", ".join(narrow) if narrow else ""))
+
+    intruders = []
+    for name, (master, status, place, orient) in layout.components.items():
+        if name in boxes or place is None or lef.kind.get(master, "").startswith("BLOCK"):
+            continue
+        width, height = lef.size[master]
+        x0, y0 = place
+        for macro, (mx0, my0, mx1, my1) in boxes.items():
+            if x0 < mx1 + MACRO_HALO - 1e-3 and x0 + width > mx0 - MACRO_HALO + 1e-3 and \
+               y0 < my1 + MACRO_HALO - 1e-3 and y0 + height > my0 - MACRO_HALO + 1e-3:
+                intruders.append("%s at %s" % (name, macro))
+                break
+    report.result("macro halos", not intruders, "no cell within %.1f um of a macro%s" % (MACRO_HALO, "; " + ", ".join(intruders[:5]) if intruders else ""))
+    return names
+
+
+def check_pins(layout, report):
+    x0, y0, x1, y1 = layout.die
+    wrong = []
+    counted = 0
+    for name, pin in layout.pins.items():
+        if pin["net"] in ("VDD", "VSS"):
+            continue
+        if pin["place"] is None:
+            wrong.append("%s unplaced" % name)
+            continue
+        x, y = pin["place"]
+        if WEST_PORTS.match(name) or name == "in_ready":
+            side_ok = abs(x - x0) < 1.0 and pin["layer"] in ("M4", "M6")
+            expected = "west on M4 or M6"
+        elif EAST_PORTS.match(name) or name == "out_ready":
+            side_ok = abs(x - x1) < 1.0
+            expected = "east"
+        elif SOUTH_PORTS.match(name):
+            side_ok = abs(y - y0) < 1.0
+            expected = "south"
+            if name == "clk":
+                side_ok = side_ok and abs(x - (x0 + x1) / 2) <= 0.1 * (x1 - x0)
+                expected = "south, near the middle"
+        else:
+            continue
+        counted += 1
+        if not side_ok:
+            wrong.append("%s at (%.2f, %.2f) %s, expected %s" % (name, x, y, pin["layer"], expected))
+    report.result("pin sides", not wrong and counted > 0, "%d signal pins on their edges%s" % (counted - len(wrong), "; " + "; ".join(wrong[:5]) if wrong else ""))
+    high = [n for n, p in layout.pins.items() if p["layer"] in LAYER_ORDER and
+            LAYER_ORDER.index(p["layer"]) > LAYER_ORDER.index(TOP_SIGNAL_LAYER) and p["net"] not in ("VDD", "VSS")]
+    report.result("pin layers", not high, "no signal pin above %s%s" % (TOP_SIGNAL_LAYER, ": " + ", ".join(high[:5]) if high else ""))
+
+
+def check_m7(layout, report):
+    track = layout.tracks.get(("M7", "X"))
+    if track is None:
+        report.result("M7 reservation", False, "no M7 tracks in %s" % layout.path)
+        return
+    start, count, step = track
+    bands = sorted((b[1], b[3]) for b in layout.blockages if b[0] == "M7" and
+                   b[2] <= layout.die[1] + 1e-3 and b[4] >= layout.die[3] - 1e-3)
+    blocked = sum(1 for i in range(count) if any(a <= start + i * step <= b for a, b in bands))
+    share = blocked / float(count)
+    periods = [b[0] - a[0] for a, b in zip(bands, bands[1:])]
+    even = bool(periods) and max(periods) - min(periods) <= 2 * step
+    report.result("M7 reservation", share >= M7_SHARE_MIN - 1e-9 and even and len(bands) > 1,
+                  "%d of %d M7 tracks (%.1f%%) under %d full-height bands every %s um" %
+                  (blocked, count, 100 * share, len(bands),
+                   "%.3f to %.3f" % (min(periods), max(periods)) if periods else "-"))
+    inside = [s for s in layout.special if s[0] == "M7" and any(s[1] < b - 1e-3 and s[3] > a + 1e-3 for a, b in bands)]
+    report.result("M7 bands clear", not inside, "%d supply shapes on M7 inside the bands" % len(inside))
+
+
+def check_layers(layout, flow_dir, report):
+    high = sorted(l for l in layout.signal_layers if l in LAYER_ORDER and LAYER_ORDER.index(l) > LAYER_ORDER.index(TOP_SIGNAL_LAYER))
+    report.result("signal wiring", not high, "no signal wire above %s%s" % (TOP_SIGNAL_LAYER, ": " + ", ".join(high) if high else ""))
+    settings = []
+    for path in sorted(glob.glob(os.path.join(flow_dir, "*.tcl"))):
+        with open(path) as handle:
+            for line in handle:
+                match = re.search(r"set_routing_layers\s+.*-signal\s+(\S+)-(\S+)", line)
+                if match:
+                    settings.append((os.path.basename(path), match.group(2)))
+    ok = settings and all(top == TOP_SIGNAL_LAYER for _, top in settings)
+    report.result("routing layers", ok, "flow settings: %s" % (", ".join("%s up to %s" % s for s in settings) or "none found"))
+
+
+def check_scan(layout, report):
+    masters = {name: c[0] for name, c in layout.components.items()}
+    plain = [n for n, m in masters.items() if m.startswith("DFF")]
+    flops = [n for n, m in masters.items() if m.startswith("SDFH")]
+    report.result("scan flops", not plain and flops, "%d scan flops, %d flops without scan" % (len(flops), len(plain)))
+    pin_nets = {}
+    for net, connections in layout.nets.items():
+        for connection in connections:
+            pin_nets[connection] = net
+
+    def successors(net):
+        """Scan inputs and scan outputs reached from a net through buffers and inverters."""
+        found, todo, seen = [], [net], set()
+        while todo:
+            current = todo.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for instance, terminal in layout.nets.get(current, []):
+                if instance == "PIN":
+                    if terminal.startswith("scan_out"):
+                        found.append(("PIN", terminal))
+                elif masters.get(instance, "").startswith("SDFH") and terminal == "SI":
+                    found.append((instance, "SI"))
+                elif BUFFERS.match(masters.get(instance, "")) and terminal == "A":
+                    output = pin_nets.get((instance, "Y"))
+                    if output:
+                        todo.append(output)
+        return found
+
+    lengths, problems, visited = [], [], set()
+    for index in range(CHAINS):
+        head = "scan_in[%d]" % index
+        pin = layout.pins.get(head)
+        if pin is None:
+            problems.append("%s missing" % head)
+            continue
+        net, length = pin["net"], 0
+        while True:
+            nxt = successors(net)
+            if len(nxt) != 1:
+                problems.append("%s branches to %d scan inputs after %d flops" % (head, len(nxt), length))
+                break
+            instance, terminal = nxt[0]
+            if instance == "PIN":
+                tail = layout.pins[terminal]
+                for name, port in ((head, pin), (terminal, tail)):
+                    if port["place"] is None or abs(port["place"][1] - layout.die[1]) > 1.0:
+                        problems.append("%s not on the south edge" % name)
+                break
+            if instance in visited or length > len(flops):
+                problems.append("%s loops at %s" % (head, instance))
+                break
+            visited.add(instance)
+            length += 1
+            net = pin_nets.get((instance, "QN"))
+            if net is None:
+                problems.append("%s stops at %s" % (head, instance))
+                break
+        lengths.append(length)
+    missed = len(flops) - len(visited)
+    balanced = lengths and max(lengths) - min(lengths) <= 1
+    report.result("scan chains", not problems and balanced and missed == 0 and len(lengths) == CHAINS,
+                  "%d chains of %s flops, %d flops off the chains%s" %
+                  (len(lengths), "%d to %d" % (min(lengths), max(lengths)) if lengths else "no", missed,
+                   "; " + "; ".join(problems[:4]) if problems else ""))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--floorplan", required=True, help="DEF written by the floorplan stage")
+    parser.add_argument("--placed", required=True, help="DEF written by the placement stage")
+    parser.add_argument("--flow", required=True, help="folder of the flow's Tcl scripts")
+    args = parser.parse_args()
+
+    lef = Lef(sorted(glob.glob(os.path.join(KIT, "asap7sc7p5t_28_*_1x_220121a.lef"))) +
+              [os.path.join(KIT, m + ".lef") for m in ("fakeregfile_64x64", "fakeregfile_128x64", "fakeram7_64x256")])
+    report = Report()
+    floorplan = Def(args.floorplan)
+    placed = Def(args.placed)
+    core = check_utilization(floorplan, lef, report)
+    if core:
+        check_macros(placed, lef, core, report)
+    else:
+        report.result("macros", False, "not judged without the core of the floorplan")
+    check_pins(placed, report)
+    check_m7(placed, report)
+    check_layers(placed, args.flow, report)
+    check_scan(placed, report)
+    print("layout check: %s (%s, %s)" % ("FAIL" if report.failed else "PASS", args.floorplan, args.placed))
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
