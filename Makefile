@@ -1,6 +1,7 @@
 # gateway_ldpc: synthesis and layout through placement
 
 include tools/tools.mk
+include checks/checks.mk
 
 DESIGN := gateway_ldpc
 FILE_LIST ?= rtl/files.f
