@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 include checks/checks.mk
+include ci.mk
 
 DESIGN := gateway_ldpc
 FILE_LIST ?= rtl/files.f
