@@ -165,10 +165,146 @@ The delay line keeps three layers of slots (60 of 64 words) because layer l+1 wr
 
 The belief of the previous iteration is held in a register array of 40 x 48 bits, so that a column's own and both neighbours' beliefs are available at once. The array is set to the initial belief at the start of every codeword, whatever its slip enable, and from iteration 1 on it is reloaded from the slip-belief SRAM during layers 0 to 5, when no slip update runs. The reload starts after the last slip write of the previous iteration and ends before the first slip update of the current one, and it never runs in iteration 0.
 
+Bit orders
+~~~~~~~~~~
+
+Within the words of the table above, the fields are packed as follows. The lane state of the check-state word is also the format in which the lanes load and store it.
+
+=========================  ==============================================================
+field                      bits
+=========================  ==============================================================
+lane state, 16 bits        min1 [4:0], min2 [9:5], index of min1 [14:10], sign product [15]
+Q in the delay line        magnitude [4:0], sign [5] of each 6-bit lane field
+slip belief word           ``B_c(s)`` at ``12s+11:12s``, bits 63:48 are 0
+edge-sign word             bit r is lane r's stored edge sign
+=========================  ==============================================================
+
 Codeword transitions
 --------------------
 
 Between two codewords the engine reads the finished posterior column by column for the output (hard decisions, the syndrome and the slip estimates), and initializes the posterior of the next codeword from its channel LLRs. Column c is read out before it is initialized. The slip estimates are copied into the output packer during this read-out, well before the next codeword's first slip write, and the next read-out waits until the packer has sent them.
+
+Pipeline
+--------
+
+Pipeline timing is counted from two reference cycles. R is the cycle in which the posterior read request of a read slot is presented at the memory wrapper, and its data can be used from R+3. W is the cycle in which a write-back slot fetches its Q from the delay line. R19 is the R of a layer's slot 19, its last read.
+
+Read side
+~~~~~~~~~
+
+=============  ====================================================================================
+cycle          read side, for each read slot
+=============  ====================================================================================
+R-1            issue decision on the column's scoreboard bit, and for slot 19 on the final-state rule; the next slot is looked up ahead
+R              posterior read; prefetch read of one of the next layer's 16 lane-state words (slots 0 to 15)
+R+1            edge-sign read
+R+2            shift amount to the shifter's slice copies
+R+3            shifter stage A rotates by ``8 s[5:3]``; the prefetched state word is loaded into the lanes
+R+4            shifter stage B gives P; the lanes form ``R_old``; at slot 19 the next layer's state becomes current
+R+5            ``Q = sat6(P - R_old)``
+R+6            running minimum, the one-cycle recurrence; delay-line write of Q; edge-sign write; at slot 19 the final state is loaded for the write-back
+R+7 to R+22    the 16 lane-state stores of the layer, after slot 19 only
+=============  ====================================================================================
+
+The final-state rule keeps a layer's slot 19 from replacing the final state that the write-back of the layer before still reads. Slot 19 issues only when no layer is waiting for its write-back and the write-back in progress has reached fetch 16 of 0 to 19.
+
+Write side
+~~~~~~~~~~
+
+A layer's write-back needs its final state, which slot 19 loads at R19+6, and ``R_new`` is formed two cycles after the fetch. The first fetch is therefore at W = R19+5 at the earliest, and the 20 fetches follow one a cycle in write order.
+
+=============  ============================================  ============================================
+cycle          short path (layers 0 to 5)                    slip path (layers 6 and 7)
+=============  ============================================  ============================================
+W-2            write-order lookup                            write-order lookup
+W-1            column and shift lookup                       column and shift lookup
+W              delay-line read                               delay-line read; LLR read for the slip unit
+W+2            ``R_new`` magnitude                           ``R_new`` magnitude
+W+3            ``P_new = sat7(Q + R_new)``                   ``P_new``; slip lead stage L0
+W+4, W+5       write shifter, two stages                     write shifter, two stages
+W+6            posterior write; scoreboard bit cleared       word enters the slip unit (W0)
+W+7                                                          reload request, after the last slot of layer 7 in iterations 0 to 10
+W+15                                                         posterior write; scoreboard bit cleared
+=============  ============================================  ============================================
+
+The last fetch is at W+19 = R19+24, so a layer's last write lands at R19+30 on the short path and at R19+39 on the slip path. All layers write through the one posterior write port, so a short layer that follows a slip layer starts its write-back late enough that its writes come after the slip layer's last write.
+
+Slip unit
+~~~~~~~~~
+
+The slip unit receives a column's lead (column number and LLR word) at W+3 and its posterior word three cycles later. Everything that needs no posterior is done in the lead stages, so the posterior word only passes through the evidence, the new belief and the new marginalizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 50 30
+
+   * - stage
+     - cycle
+     - column c
+     - neighbours c-1 and c+1
+   * - L0
+     - W+3
+     - one-hot column selects (6 copies), quadrant LLRs and column captured
+     -
+   * - L1
+     - W+4
+     - three 40:1 reads of the belief registers; 12 pairwise differences of ``Bp_c`` and its beliefs floored at -16
+     - beliefs registered
+   * - L2
+     - W+5
+     - old marginalizer, stage a: 24 compares per symbol give the winning states
+     - maxima of state pairs; opposite state less 2 x penalty
+   * - L3, W0
+     - W+6
+     - old marginalizer, stage b: ``Leff_old``; posterior word captured on the ungated clock
+     - adjacent states less the penalty
+   * - W1
+     - W+7
+     - ``E = sat7(P_new - Leff_old)``
+     - compare and select
+   * - W2
+     - W+8
+     -
+     - compare and select give each neighbour's term
+   * - W3
+     - W+9
+     - ``|E + Lam_s| >> 1`` for 4 states and 32 bits, summed in groups of four
+     - ``nb = nb_prev + nb_next``
+   * - W4
+     - W+10
+     - ``raw(s)`` from the 8 group sums and ``nb``, carry-save
+     -
+   * - W5
+     - W+11
+     - 12 differences, best state, ``B_c = max(., -2048)``, limited differences
+     -
+   * - W6, W7
+     - W+12, W+13
+     - new marginalizer, two stages: ``Leff_new``
+     -
+   * - W8
+     - W+14
+     - ``sat7(E + Leff_new)`` merged with elements 2 and 3, or the word unchanged when slip is off; ``B_c`` written to the slip-belief SRAM
+     -
+
+The result is written to the posterior at W+15. The marginalizers do not form ``B(s) + (Lam_s >> 1)`` for every state and bit. They compare each bit's LLR terms with the column's pairwise belief differences, limited to 6 bits, to find the two winning states, and then add the winners' beliefs and terms. A belief more than 16 below the best can never win, because ``|Lam_s >> 1|`` is at most 8, so flooring the beliefs at -16 keeps the result exact.
+
+The belief reload waits until no lead or word is in the unit, then reads SRAM words 0 to 39 one a cycle into the register array. It takes 44 to 56 cycles from the request and ends long before the next iteration's first slip update in layer 6.
+
+Codeword transition
+~~~~~~~~~~~~~~~~~~~
+
+The sequencer steps through the 40 columns one a cycle, starting one cycle after the codeword start. For the column of step T:
+
+=========  ==============================================================================
+cycle      column c of the transition
+=========  ==============================================================================
+T          read-out read of the finished posterior; slip-estimate request; LLR read from the next codeword's bank
+T+3        ``2 L`` written to the posterior
+T+5        the column's hard decisions and estimate reach the output packer
+=========  ==============================================================================
+
+The output packer grants the read-out one column a cycle while its FIFO has room for every column still in flight. Column 0's output beat leaves at T+8.
 
 Throughput and latency
 ----------------------
@@ -189,7 +325,228 @@ The largest layer latency (last posterior read to last posterior write of a laye
 
 ``LANES`` can only be 64 or 32, because a circulant's 64 checks share one word: any value between needs two passes per circulant. The RTL is built and tested at 64, and it stops at elaboration for any other value.
 
+Measured at 64 lanes
+~~~~~~~~~~~~~~~~~~~~
+
+The figures below come from the workload run of the testbench (``+test=workload``, six codewords sent back to back after reset) on the RTL of commit 00e7985. The run prints them as ``FIGURE`` lines. The breakdowns were counted from the posterior read and write strobes of the same run.
+
+=====================================================  ======  =========
+figure                                                 limit   measured
+=====================================================  ======  =========
+largest layer latency, cycles                          40      39
+cycles per codeword, back to back                      2,450   2,109
+last input beat to first output beat, idle engine      2,500   2,113
+=====================================================  ======  =========
+
+**Layer latency.** From the write side above, a short layer's last write lands 30 cycles after its last read and a slip layer's 39 cycles after it. Layer 0 from iteration 1 on also takes 39, because it follows slip layer 7 and its writes queue behind layer 7's last write. The strobes give exactly these values: 30 for layers 1 to 5 and for layer 0 in iteration 0, and 39 for layers 6 and 7 and for layer 0 from iteration 1. The largest, 39, leaves one cycle of the 40.
+
+**Codeword rate.** In the tables below every cycle is counted in exactly one phase. One codeword period runs from one codeword start to the next, with the input back to back:
+
+==============================================================================  ===========  ========
+phase                                                                           plan         measured
+==============================================================================  ===========  ========
+start, read-out of the previous codeword and initialization, to the first read  about 45     50
+96 layers of 20 reads                                                           1,920        1,920
+stalls for the write port after slip layer 7                                    about 110    88
+stalls for the final-state rule                                                 none         11
+after the last read of layer 7 in iteration 11, up to its last write            about 40     39
+after the last write, until the next codeword start                                          1
+total                                                                           about 2,115  2,109
+==============================================================================  ===========  ========
+
+All stalls fall in layer 1 of iterations 1 to 11, 9 cycles each. Layer 0 after slip layer 7 holds its write-back 9 cycles so that its writes follow layer 7's, and layer 1 then waits 8 cycles for the first of the 8 columns that it shares with layer 0 and one more cycle for slot 19 under the final-state rule. Iteration 0 has no stall, because its layer 0 follows no slip layer. The transition takes 50 cycles: the start cycle, 40 column steps, a pause of 8 cycles before column 38 while the packer's FIFO is short of room for the columns in flight, and one cycle before the first layer read. The period of 2,109 cycles leaves 341 cycles (14%) of the 2,450, and it gives 2,048 bits every 1,495 ns, 1.37 Gb/s of payload.
+
+**Latency.** The first codeword meets an idle engine right after reset. The cycle of its last input beat is not counted and that of its first output beat is:
+
+===========================================================================  ========
+phase                                                                        measured
+===========================================================================  ========
+after the last input beat, until the codeword start                          2
+start and initialization, to the first layer read (no read-out before it)    42
+96 layers of 20 reads with 99 stall cycles                                   2,019
+after the last read, up to the last write                                    39
+after the last write, until the read-out start                               1
+read-out start, up to the first output beat                                  10
+total                                                                        2,113
+===========================================================================  ========
+
+That leaves 387 cycles of the 2,500, against about 2,150 planned. The status read-back gives 2,095 decode cycles (first initialization write to last write-back) for this codeword and 2,103 for the codewords that follow back to back, whose initialization includes the 8-cycle pause of the read-out.
+
 Clocks, reset and test
 ----------------------
 
 There is one clock domain. ``rst_n`` is registered at the pin and distributed by a tree of registers of at most 32 sinks each. A reset of any length (one edge is enough) clears every unit, drops all codewords in flight, and restores the default configuration. ``in_ready`` and ``out_valid`` are cleared directly by ``rst_n`` at the first edge at which it is low, and they stay low until the last level of the tree has released. Clock gates (kit ICG cells behind a wrapper) sit on each group of 8 lanes and on the slip node, with their test enable on ``scan_en``. Every flop is a scan flop, in 16 chains balanced within one flop. The SRAMs are not scanned. The ``shift`` mode holds ``scan_en`` at 1 and times shift at 4.0 ns, and ``func`` holds it at 0.
+
+Clock
+~~~~~
+
+``clk`` enters on M5 near the middle of the south edge. It is timed at 709 ps in ``func``, with 25 ps of setup and 8 ps of hold uncertainty, and at 4.0 ns in ``shift``. Every register and macro uses its rising edge. The clock tree is built from the pin after placement, and its skew and insertion delay are not measured yet. Run 004 was timed on an ideal clock.
+
+Clock gates
+~~~~~~~~~~~
+
+There are nine clock gates, each the kit's ICGx2 cell behind the wrapper ``ldpc_clock_gate``. Their test enable is ``scan_en``, so every gate passes the clock while the chains shift.
+
+====================  =====  ===================================================================================
+gate                  count  open while
+====================  =====  ===================================================================================
+lane group            8      a codeword decodes (``lane_active``, copied one cycle ahead in each group)
+slip node             1      a codeword starts, the belief array is set or reloaded, or a lead or word is in the slip unit with slip on
+====================  =====  ===================================================================================
+
+The slip unit's word path is on the ungated clock, so a codeword decoded with slip disabled passes through it with the gate shut.
+
+Reset tree
+~~~~~~~~~~
+
+The tree has three levels, so a leaf is three registers from the pin:
+
+=====================  =======================  ================================================================
+level                  registers                drives
+=====================  =======================  ================================================================
+pin register           1                        the middle level and the release chain
+middle                 ceil(6 / 32) = 1         the leaves
+leaves                 6                        loader, packer, slip unit, sequencer, read scheduler, write-back scheduler
+=====================  =======================  ================================================================
+
+A release chain of three registers runs beside the tree. ``rst_n`` clears all of it at once, and its last register, ``reset_done``, rises one cycle after every leaf has released. ``in_ready`` and ``out_valid`` are cleared straight from ``rst_n`` and are set again only with ``reset_done``. With E the first edge at which ``rst_n`` is sampled high:
+
+=====  ==================================================================
+edge   after this edge
+=====  ==================================================================
+E      pin register released
+E+1    middle level released; release chain stage 0 set
+E+2    leaves released, so the units run from the next edge; stage 1 set
+E+3    ``reset_done`` set
+E+4    ``in_ready`` set; a beat can transfer at E+5
+=====  ==================================================================
+
+The workload run measures ``in_ready`` rising 4 cycles after E, inside the 8 that the interface allows. In the other direction, a low ``rst_n`` reaches the units at the third edge after it is sampled, and the ports are already closed from the first.
+
+Scan
+~~~~
+
+Every register is a scan flop, 26,694 of them in run 004, and the SRAM macros and clock gates are not scanned. Synthesis uses only flops that have a scan twin, and after the floorplan each ``DFFHQNx1``, ``x2`` or ``x3`` is replaced by the ``SDFHx1``, ``x2`` or ``x3`` of the same threshold (``flow/scan_swap.tcl``). The register copies made at placement join the chains like any flop.
+
+The chains are stitched by place after the first global placement (``flow/scan_stitch.tcl``). The flops are sorted west to east into 16 strips of equal count. Each chain runs north through the west half of its strip and back south through the east half, so that its head and tail both end near the south edge, where ``scan_in[i]`` and ``scan_out[i]`` stand in index order from west to east. In run 004 the chains held 1,668 or 1,669 flops.
+
+The ``SDFH`` cell has only the ``QN`` output, so every flop of a chain passes on the inverse of what it holds. A value shifted in therefore leaves a chain inverted once per flop, unchanged from a chain of even length and inverted from one of odd length. In run 004, chains 2, 5, 7, 10, 13 and 15 had 1,669 flops and invert.
+
+Modes
+~~~~~
+
+=====  ========  =========================  =====================================================
+mode   period    ``scan_en``                ports
+=====  ========  =========================  =====================================================
+func   709 ps    held at 0                  the budgets of ``doc/interface.rst``
+shift  4.0 ns    held at 1                  1.6 ns outside on every port
+=====  ========  =========================  =====================================================
+
+Capture runs in ``func`` with ``scan_en`` at 0. Both constraint files hold ``scan_en`` by case analysis, so the scan-enable pins see a constant in each mode and the paths from the ``scan_en`` port are timed in neither. Its net still reaches every scan flop and the nine gates, so placement buffers it as a tree (run 001).
+
+Floorplan
+---------
+
+The engine is a 2:1 rectangle with its long edges north and south, matching the pitch of the DSP's engine array. Data enters on the west edge and leaves on the east, and the decoder loop runs north to south between the posterior macros on the north edge and the delay-line and check-state macros on the south edge. ``flow/floorplan.tcl`` builds it from the synthesized netlist, and every number below is computed there from the netlist and the kit's views.
+
+Outline
+~~~~~~~
+
+The core is sized for 62% utilization by the synthesized cells and the macros. With run 004's netlist:
+
+=============================================  =================================================================
+quantity                                       value
+=============================================  =================================================================
+macros                                         14 x 8.36 x 28.0 + 3 x 8.36 x 33.6 + 2 x 33.25 x 46.8 = 7,232 um2
+synthesized cells (98,993)                     13,816 um2
+core at 62%                                    (7,232 + 13,816) / 0.62 = 33,949 um2
+core of a 2:1 die of height H, 1.08 um margin  (2H - 2.16) x (H - 2.16), so H = 131.91 um
+H on the 0.54 um step nearer 62%               131.76 um (62.14%), against 131.22 um (62.66%)
+die                                            263.52 x 131.76 um
+core                                           261.36 x 129.60 um = 33,872 um2, 480 rows
+=============================================  =================================================================
+
+The height steps by two rows, so the row count stays even. Utilization in run 004 was 62.14% at the floorplan (62.59% with taps) and 70.89% after placement, which added register copies, port buffers and repair. The plan's estimate of 245 x 122 um rested on about 11,000 um2 of cells.
+
+Bands and macro rows
+~~~~~~~~~~~~~~~~~~~~
+
+=================  ======================================================================================
+band               contents
+=================  ======================================================================================
+north edge         posterior macros 0 to 3, the slip-belief macro, posterior macros 4 to 6, in one row
+core               slip node, shifters, lanes, sequencer and the memory wrappers' registers
+south edge         delay-line macros in pairs, each pair followed by a check-state macro, in one row; ``clk`` and the test pins
+west column        the two LLR macros, the input loader and the input pins
+east column        output packer, syndrome and the output pins
+=================  ======================================================================================
+
+Only the macros and pins are placed by the script. The logic is not fenced, and the placer settles it between the macro rows by wire length and timing.
+
+Every macro has its pins on one M4 edge, west in R0 and east in MY, and no other orientation is used. Within a row the macros stand in facing pairs: an MY macro, a channel, then an R0 macro, so that two pin edges share each channel, while the backs of neighbouring pairs abut. The rows span from 15 um east of the LLR macros to 15 um short of the core's east edge, and the channels take all the width that the macros leave:
+
+=========  ======  ========  ===============================================
+row        macros  channels  channel width (run 004)
+=========  ======  ========  ===============================================
+north      8       4         (183.11 - 8 x 8.36) / 4 = 29.06 um
+south      9       5         (183.11 - 9 x 8.36) / 5 = 21.57 um
+=========  ======  ========  ===============================================
+
+The script stops if a channel would be narrower than 10 um. The south row's fifth channel is the one east of its last macro. The two LLR macros stand in MY with their pins facing east, 15 um from the core's west edge and 12 um apart, with a channel of 15 um to the row macros. Macro rows lie on the M4 pitch so that every macro pin is on a track, and each macro has a halo of 2 um. Taps are placed at most 25 um apart.
+
+Pins
+~~~~
+
+======================================================================  =====  ======  ================================================================================================================
+ports                                                                   edge   layers  order
+======================================================================  =====  ======  ================================================================================================================
+``in_data``, ``in_valid``, ``in_type``, ``rst_n``, ``in_ready``         west   M4, M6  south to north: ``in_data[255:128]``, the five single ports, ``in_data[127:0]``
+``out_ready``, ``out_valid``, ``out_type``, ``out_last``, ``out_data``  east   M4, M6  south to north in that order, ``out_data[63]`` first
+``clk``                                                                 south  M5      middle of the free stretch nearest the die's middle
+``scan_en``, ``scan_in``, ``scan_out``                                  south  M5      ``scan_en``, then ``scan_in[i]`` and ``scan_out[i]`` by index, spread over the free stretches between the macros
+======================================================================  =====  ======  ================================================================================================================
+
+On the west and east edges the pins are evenly spaced along the core's height and alternate between M4 and M6 in bus order.
+
+M7 reservation
+~~~~~~~~~~~~~~
+
+The DSP's top routes equalizer buses across the engine array on M7, and a third of the engine's M7 tracks are kept free for them. M7 runs north to south with a pitch of 64 nm, which gives 4,118 tracks across the die. Bands of 32 tracks (2.048 um) repeat every 96 tracks (6.144 um) over the die's full height, 43 bands in all, and routing blockages keep the engine's own wires out of them. In run 004 that reserved 1,376 of the 4,118 tracks, 33.4%. The hand-off LEF must leave the bands open.
+
+Power grid
+~~~~~~~~~~
+
+===========  ===================================================================================
+layer        supply wires
+===========  ===================================================================================
+M1, M2       rails on every row, 0.018 um
+M5           VDD and VSS straps of 0.312 um, 0.6 um apart, one pair every 6.144 um
+M8           horizontal straps of 0.8 um, 1.9 um apart, every 5.4 um
+M9           vertical straps of 1.6 um, 2.4 um apart, every 24.576 um; the engine's power pins
+===========  ===================================================================================
+
+Every via stack from M5 to M8 leaves metal on M7, so each M5 pair stands in the middle of a free stretch between two M7 bands, and the M5 pitch is the band period. Each macro's M4 supply bars join the M5 straps that cross it. Run 002 shows why the straps are wide and the M8 pitch short: with 0.12 um straps and M8 every 10.8 um, a macro's supply pins met one narrow strap, which carried the current up to 5.4 um to the next M8 strap.
+
+The static drop may be at most 3% of the supply on each rail. Sign-off takes each two-port macro at 1.5 mW and each single-port macro at 2.5 mW, as if all were active: 17 x 1.5 + 2 x 2.5 = 30.5 mW for the 19 macros, with the cells' power from the workload run. Run 002 estimated 5.6% on VDD and 6.6% on VSS for the placed layout, at the timer's default activity and about 7 mW per macro, five times the sign-off figure. The drop with the sign-off power is not measured yet, because it needs the routed layout.
+
+Size
+----
+
+The plan was about 80,000 placed cells. Run 004 synthesized 98,993 cells and placed 107,154. The clock tree and hold repair are still to come, so the placed count will grow.
+
+====================================================  =============  ==============================================================================
+part                                                  planned cells  synthesized
+====================================================  =============  ==============================================================================
+64 check-node lanes                                   19,000         about 24,000
+read and write shifters                               6,000          about 9,400 (4,700 each)
+slip node with belief registers                       30,000         about 43,000
+loader, sequencer, packer, syndrome, memory wrappers  11,000         about 22,600: packer about 10,000, sequencer about 3,000, the rest about 9,600
+buffers, clock tree and repair                        14,000         8,161 added in placement (run 004); clock tree not built yet
+total                                                 about 80,000   98,993 synthesized, 107,154 placed (run 004)
+====================================================  =============  ==============================================================================
+
+The unit figures are approximate counts from synthesis, and the rest is the difference to run 004's total. The slip node is the largest miss. Its evidence sums, two marginalizers and the belief array with the copies needed for fanout came to about 43,000 cells, and that part does not depend on the lane count.
+
+``LANES`` stays 64. The lane array and the shifters are the only parts that scale with it. At 32 lanes they would give back at most about 17,000 cells, which still leaves about 90,000 placed cells, while a codeword would take twice the cycles, 4,218 at the measured rate. Ninety-six engines would then carry about 66 Gb/s of payload instead of about 131 Gb/s. The plan's size is corrected to the measured count instead, and no function is cut or padded to reach a number.
+
+The SLVT share after placement was 9.45% in run 004, against at most 32%. After 640 register copies for 480 registers, no register drove more than 32 sinks.
