@@ -17,3 +17,6 @@ run_synthesis = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3) $(4) $(SYNTH_LIBS)
 run_layout = $(LAYOUT_TOOL) -exit $(1)
 
 TOOL_SCRIPTS = tools/tools.mk tools/synth.tcl
+
+# $(call run_simulation,threads,top module,files and plusargs,optional file list)
+run_simulation = $(SIM_TOOL) sim --threads $(1) --build-threads $(1) --timescale 1ns/1ps --top $(2) $(3) $(if $(4),-f $(4))
