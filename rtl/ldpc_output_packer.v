@@ -332,10 +332,27 @@ module ldpc_output_packer #(
 
     always @(posedge clk) begin
         if (fill_0) begin
-            slot_0 <= next_beat;
+            slot_0[67] <= next_beat[67];
+            slot_0[63:0] <= next_beat[63:0];
         end
         if (fill_1) begin
-            slot_1 <= next_beat;
+            slot_1[67] <= next_beat[67];
+            slot_1[63:0] <= next_beat[63:0];
+        end
+    end
+
+    // Type and last are control outputs, so they are cleared and known from reset on.
+    always @(posedge clk) begin
+        if (reset) begin
+            slot_0[66:64] <= 3'b000;
+            slot_1[66:64] <= 3'b000;
+        end else begin
+            if (fill_0) begin
+                slot_0[66:64] <= next_beat[66:64];
+            end
+            if (fill_1) begin
+                slot_1[66:64] <= next_beat[66:64];
+            end
         end
     end
 
