@@ -16,7 +16,7 @@ model-check:
 	for file in $(CI_OUT)/cases/*.hex; do cmp $$file tests/cases/$$(basename $$file) || exit 1; done
 
 function-check:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_OUT)/signoff_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/signoff_function
 
 # Flow through placement, the early sign-off and the layout check
 ci-place:

@@ -70,7 +70,7 @@ The engine's constraints carry 25 ps of setup and 8 ps of hold uncertainty, whic
 Reset
 -----
 
-``rst_n`` is active low and synchronous to ``clk``. The engine has no synchronizer, so the top must deliver ``rst_n`` synchronized to ``clk`` and within the input budget of 285 ps. One edge with ``rst_n`` low resets the whole engine, and the clock must keep running, since the reset passes a tree of three registers before it reaches the units. ``in_ready`` and ``out_valid`` fall at the first low edge and no transfer happens while any part of the engine is in reset. ``in_ready`` rises at the fourth edge after the first edge with ``rst_n`` high (measured in the workload run of the testbench), within the 8 cycles that the interface allows.
+``rst_n`` is active low and synchronous to ``clk``. The engine has no synchronizer, so the top must deliver ``rst_n`` synchronized to ``clk`` and within the input budget of 285 ps. One edge with ``rst_n`` low resets the whole engine, and the clock must keep running, since the reset passes a tree of three registers before it reaches the units. ``in_ready`` and ``out_valid`` fall at the first low edge and no transfer happens while any part of the engine is in reset. ``in_ready`` rises exactly 4 cycles after the first edge with ``rst_n`` high, as the interface specifies.
 
 A copy can be reset alone, in the middle of traffic. Everything in flight in it is lost, and the sender must start again with a codeword's first beat (type 3), as the interface describes.
 

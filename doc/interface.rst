@@ -91,7 +91,7 @@ The engine holds three codewords at most: one being output, one decoding and one
 Reset
 -----
 
-``rst_n`` low at any rising edge resets the whole engine. One edge is enough. ``in_ready`` and ``out_valid`` are 0 from that edge on. Everything in flight is lost: a beat transferred at that edge, codewords being loaded, decoded or output, and waiting status requests. The configuration returns to its default and the discarded-beat count to 0. ``in_ready`` rises again at most 8 cycles after the first edge at which ``rst_n`` is sampled high, once the reset has passed the whole tree, and the engine accepts a beat in that very cycle. Type-0 beats are discarded until a type-3 beat arrives.
+``rst_n`` low at any rising edge resets the whole engine. One edge is enough. ``in_ready`` and ``out_valid`` are 0 from that edge on. Everything in flight is lost: a beat transferred at that edge, codewords being loaded, decoded or output, and waiting status requests. The configuration returns to its default and the discarded-beat count to 0. ``in_ready`` rises again exactly 4 cycles after the first edge at which ``rst_n`` is sampled high, once the reset has passed the pin register and both levels of the tree, and the engine accepts a beat in that very cycle. Type-0 beats are discarded until a type-3 beat arrives.
 
 Timing at the ports
 -------------------

@@ -14,6 +14,7 @@ IN_SENTINEL = "f" * 65
 OUT_SENTINEL = "f" * 17
 ES_N0_DB = 16.0
 SLIP_ES_N0_DB = 18.0
+UNDECODABLE_ES_N0_DB = 13.0
 CANDIDATES = 64
 MAX_BEATS = 250
 
@@ -34,9 +35,11 @@ def draw_slip_events(rng, count):
     return events
 
 
-def pick_codewords(rng, count, es_n0_db, slips=False, penalty=32, slip_enable=True, state=None):
+def pick_codewords(rng, count, es_n0_db, slips=False, penalty=32, slip_enable=True, state=None,
+                   decodable=True):
     """Draws noisy codewords until `count` of them decode to the sent word with their slip
-    states found. With `state` given, each chosen codeword contains that slip state."""
+    states found. With `state` given, each chosen codeword contains that slip state. With
+    `decodable` false, only codewords that leave unsatisfied checks are kept instead."""
     chosen = []
     for _ in range(50):
         codewords = encoder.encode(encoder.random_messages(rng, CANDIDATES))
@@ -52,9 +55,12 @@ def pick_codewords(rng, count, es_n0_db, slips=False, penalty=32, slip_enable=Tr
                 continue
             if np.count_nonzero((llr[index] < 0).reshape(-1) != codewords[index]) == 0:
                 continue
-            if not np.array_equal(result.hard[index].reshape(-1), codewords[index]):
+            if not decodable:
+                if result.unsatisfied[index] == 0:
+                    continue
+            elif not np.array_equal(result.hard[index].reshape(-1), codewords[index]):
                 continue
-            if not np.array_equal(result.estimates[index], expected[index]):
+            elif not np.array_equal(result.estimates[index], expected[index]):
                 continue
             chosen.append(llr[index])
             if len(chosen) == count:
@@ -145,6 +151,22 @@ def workload_set(rng):
     return beats
 
 
+def undecodable_set(rng):
+    """Codewords that fail to decode, whose hard decisions and check counts follow small
+    changes in the arithmetic that a decoded codeword hides. Penalty 0 leaves the slip states
+    of a column close together, and 255 gives the neighbour terms their largest values."""
+    beats = []
+    for penalty, es_n0_db in ((0, UNDECODABLE_ES_N0_DB), (8, UNDECODABLE_ES_N0_DB + 2.0), (255, UNDECODABLE_ES_N0_DB)):
+        llr = pick_codewords(rng, 1, es_n0_db, slips=True, penalty=penalty, state=3, decodable=False)[0]
+        beats.append(stream.configuration_beat(penalty, 1))
+        beats += stream.codeword_beats(llr)
+    clean = pick_codewords(rng, 1, UNDECODABLE_ES_N0_DB - 1.0, slip_enable=False, decodable=False)[0]
+    beats.append(stream.configuration_beat(stream.DEFAULT_PENALTY, 0))
+    beats += stream.codeword_beats(clean)
+    beats.append(stream.status_request_beat())
+    return beats
+
+
 def reset_after_set(rng):
     interrupted, first, second = pick_codewords(rng, 3, ES_N0_DB)
     beats = stream.codeword_beats(interrupted)[15:]
@@ -168,6 +190,9 @@ SETS = [
     ("workload", workload_set, "six codewords back to back, two of them slipped, then a status request"),
     ("reset_after", reset_after_set,
      "the last 25 beats of an interrupted codeword, two codewords and a status request"),
+    ("undecodable", undecodable_set,
+     "three slipped codewords that fail to decode, at penalties 0, 8 and 255, one that fails with "
+     "slip disabled, then a status request"),
 ]
 
 
@@ -253,7 +278,9 @@ The expected replies to status requests carry 0 in bits 15:8 and 31:16, because 
 latency and the decode cycles depend on timing. The testbench checks those two fields against
 their bounds instead of comparing them. The noisy codewords were drawn at an Es/N0 of
 {ES_N0_DB:g} dB, or {SLIP_ES_N0_DB:g} dB with slips, and kept only when they decode to the
-sent word with every slip state found.
+sent word with every slip state found. The undecodable set is the exception: its codewords were
+drawn at {UNDECODABLE_ES_N0_DB - 1.0:g} to {UNDECODABLE_ES_N0_DB + 2.0:g} dB and kept only when some
+checks stay unsatisfied after the last iteration.
 
 {chr(10).join(table)}
 """

@@ -7,10 +7,13 @@ module gateway_ldpc_tb;
     localparam integer MAX_CODEWORDS = 64;
     localparam integer WATCHDOG_IDLE_CYCLES = 12000;
     localparam integer WATCHDOG_TOTAL_CYCLES = 150000;
-    localparam integer RESET_RELEASE_CYCLES = 8;
+    localparam integer RESET_RELEASE_CYCLES = 4;
     localparam integer STATUS_HOLD_CYCLES = 300;
     localparam integer FIRST_STATUS_HOLD_CYCLES = 2600;
+    localparam integer DATA_HOLD_CYCLES = 200;
     localparam integer LONG_RESET_CYCLES = 64;
+    localparam integer REFUSAL_LIMIT_CYCLES = 64;
+    localparam integer DISCARD_LIMIT = 65535;
 
     // Limits at 64 lanes, scaled by 64 / lanes
     localparam integer CODEWORD_CYCLES_LIMIT = 2450;
@@ -112,7 +115,10 @@ module gateway_ldpc_tb;
         $error("%s", message);
     endtask
 
+    int longest_refusal = 0;
+
     task automatic finish_run();
+        $display("in_ready was low for at most %0d cycles while a bank was free", longest_refusal);
         if (error_count == 0) begin
             $display("BENCH PASS");
         end else begin
@@ -300,6 +306,9 @@ module gateway_ldpc_tb;
     int          hold_remaining = 0;
     int          holds_applied = 0;
     bit          status_beat_held = 1'b0;
+    int          data_hold_beat = -1;
+    int          data_beats_taken = 0;
+    bit          data_beat_held = 1'b0;
     bit          beat_pending = 1'b0;
     logic [67:0] pending_beat;
     bit          reset_seen = 1'b0;
@@ -363,9 +372,14 @@ module gateway_ldpc_tb;
             end
             first_beat_count++;
         end
+        if (beat[65:64] == 2'd0) begin
+            data_beats_taken++;
+        end
         if (beat[65:64] == 2'd1 && beat[66]) begin
             inside_codeword_output = 1'b0;
             codewords_output++;
+            data_beats_taken = 0;
+            data_beat_held = 1'b0;
         end
 
         if (!compare_enable) begin
@@ -411,6 +425,8 @@ module gateway_ldpc_tb;
             beat_pending = 1'b0;
             hold_remaining = 0;
             status_beat_held = 1'b0;
+            data_beats_taken = 0;
+            data_beat_held = 1'b0;
             inside_codeword_output = 1'b0;
             codewords_output = 0;
             if (in_ready !== 1'b0 || out_valid !== 1'b0) begin
@@ -434,6 +450,10 @@ module gateway_ldpc_tb;
             hold_remaining = (holds_applied == 0 ? FIRST_STATUS_HOLD_CYCLES : STATUS_HOLD_CYCLES) - 1;
             holds_applied++;
             status_beat_held = 1'b1;
+            out_ready = 1'b0;
+        end else if (data_beats_taken == data_hold_beat && !data_beat_held && out_valid === 1'b1) begin
+            hold_remaining = DATA_HOLD_CYCLES - 1;
+            data_beat_held = 1'b1;
             out_ready = 1'b0;
         end else begin
             out_ready = choose_out_ready();
@@ -470,6 +490,66 @@ module gateway_ldpc_tb;
             fail($sformatf("watchdog: %0d cycles without a transfer, %0d of %0d output beats seen",
                            idle_cycles, expected_index, expected_count));
             finish_run();
+        end
+    end
+
+    // Input refusals
+    // A codeword is counted from its last beat to its first output beat, by which time its
+    // decode has freed its LLR bank, and a request until its reply is taken. With fewer than
+    // two such codewords and three requests, a bank and a request slot are free, so in_ready
+    // may only be low for a few cycles. Three rather than four allows for a request in flight.
+    int  held_codewords = 0;
+    int  held_column = 0;
+    bit  held_output = 1'b0;
+    int  requests_waiting = 0;
+    int  refusal_cycles = 0;
+    bit  refusal_reported = 1'b0;
+
+    always @(posedge clk) begin
+        if (rst_n !== 1'b1) begin
+            held_codewords = 0;
+            held_column = 0;
+            held_output = 1'b0;
+            requests_waiting = 0;
+            refusal_cycles = 0;
+        end else if (reset_seen) begin
+            if (in_valid && in_ready === 1'b1) begin
+                if (in_type == 2'd3) begin
+                    held_column = 1;
+                end else if (in_type == 2'd0 && held_column != 0) begin
+                    held_column++;
+                    if (held_column == 40) begin
+                        held_column = 0;
+                        held_codewords++;
+                    end
+                end else if (in_type == 2'd2) begin
+                    requests_waiting++;
+                end
+            end
+            if (out_valid === 1'b1 && out_ready) begin
+                if (out_type == 2'd0 && !held_output) begin
+                    held_output = 1'b1;
+                    held_codewords--;
+                end else if (out_type == 2'd1 && out_last) begin
+                    held_output = 1'b0;
+                end else if (out_type == 2'd2) begin
+                    requests_waiting--;
+                end
+            end
+
+            if (in_ready === 1'b0 && held_codewords < 2 && requests_waiting < 3) begin
+                refusal_cycles++;
+            end else begin
+                refusal_cycles = 0;
+            end
+            if (refusal_cycles > longest_refusal) begin
+                longest_refusal = refusal_cycles;
+            end
+            if (refusal_cycles > REFUSAL_LIMIT_CYCLES && !refusal_reported) begin
+                refusal_reported = 1'b1;
+                fail($sformatf("in_ready low for %0d cycles with %0d complete codewords held and %0d requests waiting",
+                               refusal_cycles, held_codewords, requests_waiting));
+            end
         end
     end
 
@@ -522,6 +602,9 @@ module gateway_ldpc_tb;
             end
         end
         $display("in_ready rose %0d cycles after the first edge with rst_n high", cycle - release_edge);
+        if (cycle - release_edge != RESET_RELEASE_CYCLES) begin
+            fail($sformatf("in_ready rose %0d cycles after reset release, not %0d", cycle - release_edge, RESET_RELEASE_CYCLES));
+        end
     endtask
 
     // Whole set, then the end of its output and a quiet tail
@@ -644,6 +727,51 @@ module gateway_ldpc_tb;
         wait_cycles(50);
     endtask
 
+    // Discarded-beat count up to its limit
+    // Stray codeword beats are sent with no codeword open, and each request expects the
+    // set's last reply with only bits 47:32 changed.
+    task automatic expect_discard_reply(input int discards);
+        logic [63:0] reply;
+
+        reply = last_reply;
+        reply[47:32] = 16'(discards);
+        expected_beats[expected_count] = {4'h6, reply};
+        expected_count++;
+        send_raw(2'd2, 256'd0);
+    endtask
+
+    task automatic discard_flood();
+        int discards;
+        int strays;
+
+        if (!reply_seen || expected_index != expected_count) begin
+            fail("no settled reply before the stray beats");
+            return;
+        end
+        ready_mode = READY_ALWAYS;
+        exact_replies = 1'b1;
+        discards = int'(last_reply[47:32]);
+
+        // A hundred more
+        strays = 100;
+        for (int k = 0; k < strays; k++) begin
+            send_raw(2'd0, {8{xorshift(input_random_state)}});
+        end
+        discards += strays;
+        expect_discard_reply(discards);
+
+        // Past the limit
+        strays = DISCARD_LIMIT - discards + 20;
+        for (int k = 0; k < strays; k++) begin
+            send_raw(2'd0, {8{xorshift(input_random_state)}});
+        end
+        expect_discard_reply(DISCARD_LIMIT);
+        $display("%0d stray beats sent", strays + 100);
+
+        wait_outputs(expected_count);
+        wait_cycles(50);
+    endtask
+
     // Workload figures
     task automatic report_workload();
         int lanes;
@@ -699,14 +827,28 @@ module gateway_ldpc_tb;
         apply_reset(10, "");
 
         case (test_name)
-            "clean", "slip", "slip_toggle", "extreme": begin
+            "clean", "slip", "slip_toggle": begin
                 run_set(test_name);
+                check_complete();
+            end
+
+            // The undecodable set follows with a slow output. The hold after the 15th data beat comes
+            // when the engine has buffered the codeword's last data beats, so its status beats
+            // wait for room.
+            "extreme": begin
+                run_set(test_name);
+                check_complete();
+                ready_mode = READY_RANDOM;
+                ready_percent = 10;
+                data_hold_beat = 15;
+                run_set("undecodable");
                 check_complete();
             end
 
             "config_status": begin
                 run_set(test_name);
                 request_burst(8);
+                discard_flood();
                 check_complete();
             end
 
