@@ -51,7 +51,7 @@ The plan was reviewed against the requirements before design work started, by re
      - After a reset of one edge, ``in_ready`` stayed high for two more edges while the reset passed the tree, so the sender delivered two columns that the reset then erased, and every later codeword was shifted.
      - high
      - ``in_ready`` and ``out_valid`` are cleared directly by ``rst_n`` at the first low edge, and ``in_ready`` rises only after the whole tree has released.
-     - ``reset`` run: a one-cycle reset in mid-traffic, ports checked from that edge, and a beat in the first cycle after ``in_ready`` rises
+     - ``reset`` run: a one-cycle reset in mid-traffic, ports checked from that edge, ``in_ready`` rising exactly 4 cycles after release, and a beat in that first cycle; the four-state reset check (``make reset-state``)
    * - S2
      - A reset of the engine alone in mid-codeword left the sender continuing with column 15, which the engine stored as column 0. Nothing in the stream could realign it.
      - high
@@ -66,4 +66,12 @@ The plan was reviewed against the requirements before design work started, by re
      - With ``out_ready`` low for 300 cycles at the first status beat, the next codeword's first slip writes overwrote the estimates that were still waiting to be sent.
      - high
      - The estimates are copied into the packer during the read-out, and the next read-out waits until the packer has sent them.
-     - ``stalls`` run with a 300-cycle hold at the first status beat
+     - ``stalls`` runs, which hold the first status beat of a codeword for 2,600 cycles while the next codeword decodes to its end
+
+Weaknesses found later
+----------------------
+
+These were found by the mutant runs and by reasoning, and they stand as listed misses of the tests rather than faults of the design.
+
+- A mutant that keeps a two-port wrapper's output register loading in every cycle (``read_pending`` stuck at 1) changes nothing at the ports, because the project's macro model holds its read data between reads. A real macro whose output moves between reads would make that register matter, and no test of ours can see the difference.
+- The delay-line and latency rules are checked by the core-level bench on two vector sets only (``slip`` and ``workload``), not on every run.
