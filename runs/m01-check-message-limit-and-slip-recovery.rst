@@ -23,8 +23,8 @@ Es/N0 dB   29    23    19    15    11
 17         2     0     0     0     0
 =========  ====  ====  ====  ====  ====
 
-Any limit from 11 to 23 removes the decay. We kept 15, the largest value for
-which a message and a saturated Q still fit the posterior's range with room.
+Any limit from 11 to 23 removes the decay. We kept 15, in the middle of that
+range, which holds a posterior at most 31 + 15 = 46, well inside its 63.
 
 Slip recovery
 -------------
