@@ -36,10 +36,12 @@ Closed:
 - the RTL at full size, and the top-level testbench with eleven runs that pass on it (`rtl/`, `tb/`)
 - constraints for the `func` and `shift` modes, synthesis, floorplan, power grid, scan insertion, placement and register copies, with placed setup slack inside the 5% window (`constraints/`, `flow/`)
 
+- mutants (28 of 30 caught, 20 of 20 in control logic) and coverage (100% of lines and branches, with five exclusions that carry their reasons), from `signoff run --only lock,design,bench,coverage,mutants` at commit 09511fb
+- the project's own checks (`make own-checks`): scan shift through all 16 chains, the four-state reset state, Vt mix, register fanout, clock tree, layer latency and the floorplan targets, each seen to fail on a bad input in `tests/cases/checks/`
+
 Open:
 - clock tree, routing, GDS, hand-off views, equivalence and the whole sign-off
-- mutants: 24 of 30 caught (26 needed); 6 survivors to answer with better tests
-- coverage, gate-level simulation and the project's own scan and reset checks
+- gate-level simulation of the sign-off command
 - placed cells are 106,718 against the planned 80,000; the specification gives the breakdown and why the engine stays at 64 lanes
 
 ## Building and testing
