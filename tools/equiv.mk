@@ -1,0 +1,6 @@
+# Equivalence of a netlist with the RTL, scan held off
+
+EQUIV_TOOL_SCRIPTS = tools/equiv.mk tools/equiv.sh
+
+# $(call run_equivalence,netlist,work folder,budget in seconds)
+run_equivalence = tools/equiv.sh $(1) $(2) $(FILE_LIST) $(3) $(SYNTH_LIBS)
