@@ -1,6 +1,7 @@
-# gateway_ldpc: synthesis and layout through placement
+# gateway_ldpc: synthesis, layout, GDS, hand-off views and equivalence
 
 include tools/tools.mk
+include tools/equiv.mk
 include checks/checks.mk
 include ci.mk
 
@@ -17,7 +18,7 @@ RTL_SOURCES = $(shell sed -e 's,//.*,,' -e 's,\#.*,,' $(FILE_LIST) 2>/dev/null |
 RTL_HEADERS = $(wildcard $(dir $(FILE_LIST))*.vh $(dir $(FILE_LIST))*.svh)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan power place report check early picture clean FORCE
+.PHONY: all synth floorplan scan power place report check early picture cts global_route route route_checks gds views equiv layout_picture ci-flow clean FORCE
 all: report check
 
 # Content stamps
@@ -53,6 +54,20 @@ $(B)/stamps/power.inputs: $(B)/scan/$(DESIGN).odb FORCE
 	$(call stamp,$@,$(B)/scan/$(DESIGN).odb flow/power.tcl $(LAYOUT_COMMON))
 $(B)/stamps/place.inputs: $(B)/power/$(DESIGN).odb FORCE
 	$(call stamp,$@,$(B)/power/$(DESIGN).odb flow/place.tcl flow/register_clone.tcl flow/scan_stitch.tcl $(LAYOUT_COMMON))
+$(B)/stamps/cts.inputs: $(B)/place/$(DESIGN).odb FORCE
+	$(call stamp,$@,$(B)/place/$(DESIGN).odb flow/cts.tcl $(LAYOUT_COMMON))
+$(B)/stamps/global_route.inputs: $(B)/cts/$(DESIGN).odb FORCE
+	$(call stamp,$@,$(B)/cts/$(DESIGN).odb flow/global_route.tcl $(LAYOUT_COMMON))
+$(B)/stamps/route.inputs: $(B)/global_route/$(DESIGN).odb FORCE
+	$(call stamp,$@,$(B)/global_route/$(DESIGN).odb flow/detail_route.tcl $(LAYOUT_COMMON))
+$(B)/stamps/gds.inputs: $(B)/final/$(DESIGN).def FORCE
+	$(call stamp,$@,$(B)/final/$(DESIGN).def flow/gds.py,$(shell klayout -v))
+$(B)/stamps/views.inputs: $(B)/final/$(DESIGN).odb FORCE
+	$(call stamp,$@,$(B)/final/$(DESIGN).odb flow/write_views.tcl $(LAYOUT_COMMON))
+$(B)/stamps/route_checks.inputs: $(B)/final/$(DESIGN).odb FORCE
+	$(call stamp,$@,$(B)/final/$(DESIGN).odb $(B)/reports/route_drc.rpt flow/route_checks.tcl $(LAYOUT_COMMON))
+$(B)/stamps/equiv.inputs: $(B)/final/$(DESIGN).v FORCE
+	$(call stamp,$@,$(B)/final/$(DESIGN).v $(FILE_LIST) $(RTL_SOURCES) $(RTL_HEADERS) $(EQUIV_TOOL_SCRIPTS))
 $(B)/stamps/report.inputs: $(B)/place/$(DESIGN).odb FORCE
 	$(call stamp,$@,$(B)/place/$(DESIGN).odb flow/report.tcl $(LAYOUT_COMMON))
 
@@ -73,6 +88,60 @@ $(B)/place/$(DESIGN).odb: $(B)/stamps/place.inputs
 	@echo "place, log in $(LOGS)/place.log"
 	@$(call run_layout,flow/place.tcl) > $(LOGS)/place.log 2>&1 || { tail -20 $(LOGS)/place.log; exit 1; }
 
+$(B)/cts/$(DESIGN).odb: $(B)/stamps/cts.inputs
+	@echo "clock tree, log in $(LOGS)/cts.log"
+	@$(call run_layout,flow/cts.tcl) > $(LOGS)/cts.log 2>&1 || { tail -20 $(LOGS)/cts.log; exit 1; }
+
+$(B)/global_route/$(DESIGN).odb: $(B)/stamps/global_route.inputs
+	@mkdir -p $(B)/global_route
+	@echo "global route, log in $(LOGS)/global_route.log"
+	@$(call run_layout,flow/global_route.tcl) > $(LOGS)/global_route.log 2>&1 || { tail -20 $(LOGS)/global_route.log; exit 1; }
+
+# The final DEF, database and netlist come out of one session.
+$(B)/final/$(DESIGN).def: $(B)/stamps/route.inputs
+	@echo "detailed route, log in $(LOGS)/route.log"
+	@$(call run_layout,flow/detail_route.tcl) > $(LOGS)/route.log 2>&1 || { tail -20 $(LOGS)/route.log; exit 1; }
+$(B)/final/$(DESIGN).odb $(B)/final/$(DESIGN).v: $(B)/final/$(DESIGN).def
+	@test -f $@
+
+# GDS, merged in KLayout from the final DEF and the kit's cell layouts
+$(B)/final/$(DESIGN).gds: $(B)/stamps/gds.inputs
+	@echo "GDS, log in $(LOGS)/gds.log"
+	@python3 flow/gds.py --def $(B)/final/$(DESIGN).def --out $@ > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
+
+# Hand-off views, one session a corner
+VIEW_CORNERS := ss tt ff
+VIEWS := $(foreach corner,$(VIEW_CORNERS),$(B)/views/$(DESIGN)_$(corner).lib $(B)/views/$(DESIGN)_$(corner).spef) \
+	$(B)/views/$(DESIGN).lef $(B)/views/$(DESIGN).v $(B)/views/$(DESIGN).gds $(B)/views/func.sdc $(B)/views/shift.sdc
+
+$(B)/views/$(DESIGN)_%.lib: $(B)/stamps/views.inputs
+	@mkdir -p $(B)/views
+	@echo "views at $*, log in $(LOGS)/views_$*.log"
+	@VIEW_CORNER=$(shell echo $* | tr a-z A-Z) $(call run_layout,flow/write_views.tcl) > $(LOGS)/views_$*.log 2>&1 || { tail -20 $(LOGS)/views_$*.log; exit 1; }
+$(B)/views/$(DESIGN)_%.spef: $(B)/views/$(DESIGN)_%.lib
+	@test -f $@
+$(B)/views/$(DESIGN).lef $(B)/views/$(DESIGN).v: $(B)/views/$(DESIGN)_ss.lib
+	@test -f $@
+$(B)/views/$(DESIGN).gds: $(B)/final/$(DESIGN).gds
+	cp $< $@
+$(B)/views/%.sdc: constraints/%.sdc
+	@mkdir -p $(B)/views
+	cp $< $@
+
+# Checks of the routed layout, and the slack on extracted wires
+$(B)/reports/route_checks.txt: $(B)/stamps/route_checks.inputs
+	@echo "route checks, log in $(LOGS)/route_checks.log"
+	@$(call run_layout,flow/route_checks.tcl) > $(LOGS)/route_checks.log 2>&1 || { tail -20 $(LOGS)/route_checks.log; exit 1; }
+
+# Equivalence of the routed netlist with the RTL
+EQUIV_BUDGET_S ?= 1800
+$(B)/equiv/passed: $(B)/stamps/equiv.inputs
+	@rm -f $@
+	@echo "equivalence of $(B)/final/$(DESIGN).v with the RTL, log in $(LOGS)/equiv.log"
+	@$(call run_equivalence,$(B)/final/$(DESIGN).v,$(B)/equiv,$(EQUIV_BUDGET_S)) > $(LOGS)/equiv.log 2>&1 || { tail -8 $(LOGS)/equiv.log; exit 1; }
+	@tail -1 $(LOGS)/equiv.log
+	@touch $@
+
 $(B)/reports/place_summary.txt: $(B)/stamps/report.inputs
 	@mkdir -p $(B)/reports
 	@echo "report, log in $(LOGS)/report.log"
@@ -83,6 +152,13 @@ scan: $(B)/scan/$(DESIGN).odb
 power: $(B)/power/$(DESIGN).odb
 place: $(B)/place/$(DESIGN).odb
 report: $(B)/reports/place_summary.txt
+cts: $(B)/cts/$(DESIGN).odb
+global_route: $(B)/global_route/$(DESIGN).odb
+route: $(B)/final/$(DESIGN).def
+gds: $(B)/final/$(DESIGN).gds
+views: $(VIEWS)
+equiv: $(B)/equiv/passed
+route_checks: $(B)/reports/route_checks.txt
 
 # Own check of the floorplan and scan targets on the placed DEF
 check: $(B)/place/$(DESIGN).odb
@@ -96,6 +172,21 @@ early: $(B)/place/$(DESIGN).odb
 picture: $(B)/place/$(DESIGN).odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(B)/place/$(DESIGN).def PICTURE_PNG=doc/figures/placement.png \
 		openroad -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
+
+# Routed picture for the README
+layout_picture: $(B)/final/$(DESIGN).def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(B)/final/$(DESIGN).def PICTURE_PNG=doc/figures/layout.png \
+		openroad -exit flow/layout_picture.tcl > $(LOGS)/layout_picture.log 2>&1 || { tail -20 $(LOGS)/layout_picture.log; exit 1; }
+
+# The flow at full size through detailed routing, judged against the misses
+# that signoff/pending lists, then equivalence of its netlist. An open proof
+# passes only while signoff/pending lists it under equiv-rtl.
+ci-flow:
+	$(MAKE) route route_checks early
+	python3 scripts/check_layout.py --floorplan $(B)/floorplan/$(DESIGN).def --placed $(B)/place/$(DESIGN).def --flow flow \
+		--routed $(B)/reports/route_checks.txt --pending signoff/pending
+	@$(MAKE) equiv || { grep -q '^equiv-rtl[[:space:]]' signoff/pending && \
+		echo "equivalence with the RTL is open, as signoff/pending lists under equiv-rtl"; }
 
 clean:
 	rm -rf $(B)

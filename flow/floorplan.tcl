@@ -143,8 +143,12 @@ foreach inst $placed_macros {
 # The LLR input, reset and in_ready go on the west edge and the output stream on
 # the east, alternating M4 and M6 in bus order. On the south edge clk sits in
 # the channel nearest the middle, and the test pins share the free stretches.
+# Pins are drawn at their layer's narrowest width, one of the few the kit
+# allows, and 0.1 um deep.
+set pin_width [dict create M4 0.024 M5 0.024 M6 0.032]
+
 proc place_edge_pins {ports edge from to} {
-    global die_width
+    global die_width pin_width
     set count [llength $ports]
     set step [expr {($to - $from) / $count}]
     set index 0
@@ -152,7 +156,8 @@ proc place_edge_pins {ports edge from to} {
         set along [expr {$from + ($index + 0.5) * $step}]
         set layer [expr {$index % 2 == 0 ? "M4" : "M6"}]
         set x [expr {$edge eq "west" ? 0.0 : $die_width}]
-        place_pin -pin_name $port -layer $layer -location [list $x $along] -pin_size {0.1 0.1} -force_to_die_boundary
+        place_pin -pin_name $port -layer $layer -location [list $x $along] \
+            -pin_size [list 0.1 [dict get $pin_width $layer]] -force_to_die_boundary
         incr index
     }
 }
@@ -224,7 +229,7 @@ foreach stretch $stretches {
         set clock_x $centre
     }
 }
-place_pin -pin_name clk -layer M5 -location [list $clock_x 0.0] -pin_size {0.1 0.1} -force_to_die_boundary
+place_pin -pin_name clk -layer M5 -location [list $clock_x 0.0] -pin_size [list [dict get $pin_width M5] 0.1] -force_to_die_boundary
 
 set test_pins [list scan_en]
 for {set i 0} {$i < 16} {incr i} {
@@ -232,7 +237,8 @@ for {set i 0} {$i < 16} {incr i} {
 }
 set index 0
 foreach x [spread_along $stretches [llength $test_pins] $clock_x] {
-    place_pin -pin_name [lindex $test_pins $index] -layer M5 -location [list $x 0.0] -pin_size {0.1 0.1} -force_to_die_boundary
+    place_pin -pin_name [lindex $test_pins $index] -layer M5 -location [list $x 0.0] \
+        -pin_size [list [dict get $pin_width M5] 0.1] -force_to_die_boundary
     incr index
 }
 

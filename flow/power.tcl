@@ -23,8 +23,10 @@ set free_middle [expr {$m7_origin + 2 * $band_tracks * $m7_pitch - $m7_pitch / 2
 set core_llx [um [[$block getCoreArea] xMin]]
 
 # Each macro meets only one or two M5 pairs, so the straps are wide and the M8
-# mesh is dense.
-set m5_width 0.312
+# mesh is dense. The first sign-off put the SRAMs 3.2% down with the supply
+# fed over the M9 pins, so the M5 straps grew from 0.312 to 0.408 um and the
+# M9 straps, which carry no signal, stand twice as close.
+set m5_width 0.408
 set m5_spacing 0.6
 set m5_offset [expr {$free_middle - $m5_spacing / 2.0 - $m5_width - $core_llx}]
 while {$m5_offset < 0} {
@@ -37,13 +39,15 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $band_period -offset $m5_offset
 add_pdn_stripe -grid core -layer M8 -width 0.8 -spacing 1.9 -pitch 5.4 -offset 2.0 -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch [expr {4 * $band_period}] -offset 4.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch [expr {2 * $band_period}] -offset 4.0 -extend_to_boundary
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # The kit's rules want the V6 cuts further apart than the default via arrays
-# place them, and likewise V8 between M8 and M9.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# place them, and likewise V8 between M8 and M9. Six rows of cuts keep the
+# M6 landing of each stack under the 0.64 um that M6 may be tall, where the
+# full width of an M8 strap would make it 0.8 um.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Macro grids, joining each macro's M4 supply bars to the M5 straps

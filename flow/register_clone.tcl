@@ -109,7 +109,9 @@ foreach inst [$block getInsts] {
                     [$driver findITerm $pin] connect $pin_net
                 }
             }
-            set net [odb::dbNet_create $block $name]
+            # Instances and nets get different names, since a netlist reader
+            # refuses a cell named like a wire.
+            set net [odb::dbNet_create $block ${name}_qn]
             [$driver findITerm QN] connect $net
             place_at_middle $driver $group
             incr copies
@@ -122,10 +124,9 @@ foreach inst [$block getInsts] {
                 continue
             }
             if {$inverted_net eq "NULL"} {
-                set inverter_name "[$driver getName]_inverted"
-                set inverter [odb::dbInst_create $block $::inverter_master $inverter_name]
+                set inverter [odb::dbInst_create $block $::inverter_master "[$driver getName]_inverter"]
                 [$inverter findITerm A] connect $net
-                set inverted_net [odb::dbNet_create $block $inverter_name]
+                set inverted_net [odb::dbNet_create $block "[$driver getName]_inverted"]
                 [$inverter findITerm Y] connect $inverted_net
                 place_at_middle $inverter $group
             }

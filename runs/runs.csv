@@ -4,3 +4,9 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 003-register-copies,uncommitted RTL,place,31.8,0.0,-13.4,not routed,not routed,16902.6,108862
 004-first-placement,uncommitted RTL on f17787d,place,33.0,0.0,-11.2,not routed,not routed,16625.8,107154
 005-placement-of-committed-rtl,00e7985,place,25.4,0.0,-13.5,not routed,not routed,16547.6,106718
+006-global-route-layers,ba2c29f + working tree,global_route,48.2,0.0,6.9,31,not routed,not recorded,not recorded
+007-pin-access,ba2c29f + working tree,route,19.2,0.0,5.0,33,0,17703.2,119327
+008-clock-tree,ba2c29f + working tree,route,19.2,0.0,5.0,33,0,17703.2,119327
+009-first-signoff,ba2c29f + working tree,signoff,26.6,0.0,4.0,33,406 (signoff drc),17703.2,119327
+010-equivalence,ba2c29f + working tree,route,19.2,0.0,5.0,33,0,17703.2,119327
+011-signoff-fixes,ba2c29f + working tree,route,20.4,0.0,6.8,15,0,17786.6,120213

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds the floorplan and the placed DEF of gateway_ldpc to its floorplan and scan targets."""
+"""Holds the floorplan and placed DEF of gateway_ldpc to its floorplan and scan targets, and the routed figures to the misses that signoff/pending allows."""
 
 import argparse
 import glob
@@ -439,11 +439,71 @@ def check_scan(layout, report):
                    "; " + "; ".join(problems[:4]) if problems else ""))
 
 
+# Figures of the routed layout, each with the sign-off check and item that a
+# pending row must name to excuse it
+ROUTED_LIMITS = [
+    ("unconstrained_endpoints", "constrained", ""),
+    ("unmatched_constraints", "sdc", ""),
+    ("illegal_macros", "macros", ""),
+    ("unconnected_supply_pins", "grid", ""),
+    ("unrouted_nets", "routing", "opens"),
+    ("router_violations", "routing", "rules/"),
+]
+SLACK_LIMITS = [
+    ("setup_wns_ss_ps", "slack", "setup/"),
+    ("hold_wns_ff_ps", "slack", "hold/"),
+]
+
+
+def read_pending(path):
+    keys = []
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words and not words[0].startswith("#"):
+                keys.append(words[0])
+    return keys
+
+
+def excusing(pending, design, check, item):
+    rows = []
+    for key in pending:
+        parts = key.split(":")
+        if len(parts) < 2 or not glob_match(parts[0], design) or parts[1] != check:
+            continue
+        listed = parts[2] if len(parts) > 2 else "*"
+        if listed.startswith("*") or listed.startswith(item) or item.startswith(listed.rstrip("*")):
+            rows.append(key)
+    return rows
+
+
+def check_routed(path, pending_path, report):
+    figures = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) == 2:
+                figures[words[0]] = float(words[1])
+    pending = read_pending(pending_path) if os.path.exists(pending_path) else []
+    for name, check, item in ROUTED_LIMITS + SLACK_LIMITS:
+        label = name.replace("_", " ")
+        if name not in figures:
+            report.result(label, False, "missing from %s" % path)
+            continue
+        value = figures[name]
+        missed = value < 0 if name.endswith("_ps") else value > 0
+        rows = excusing(pending, "gateway_ldpc", check, item) if missed else []
+        detail = ("%.1f ps" % value) if name.endswith("_ps") else "%d" % value
+        report.result(label, not missed or bool(rows), detail + (", pending: " + " ".join(rows) if rows else ""))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--floorplan", required=True, help="DEF written by the floorplan stage")
     parser.add_argument("--placed", required=True, help="DEF written by the placement stage")
     parser.add_argument("--flow", required=True, help="folder of the flow's Tcl scripts")
+    parser.add_argument("--routed", help="figures written by the route checks")
+    parser.add_argument("--pending", default="signoff/pending", help="the open items of sign-off")
     args = parser.parse_args()
 
     lef = Lef(sorted(glob.glob(os.path.join(KIT, "asap7sc7p5t_28_*_1x_220121a.lef"))) +
@@ -460,6 +520,8 @@ def main():
     check_m7(placed, report)
     check_layers(placed, args.flow, report)
     check_scan(placed, report)
+    if args.routed:
+        check_routed(args.routed, args.pending, report)
     print("layout check: %s (%s, %s)" % ("FAIL" if report.failed else "PASS", args.floorplan, args.placed))
     return 1 if report.failed else 0
 

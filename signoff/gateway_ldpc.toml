@@ -1,6 +1,9 @@
 # Gateway-LDPC engine, one flat hard macro
 include = "signoff/gateway_ldpc.limits.toml"
 design = "design.json"
+# The routed block has about 120,000 cells, above the size that the
+# default time-outs were set for.
+patience = 2
 
 [files]
 synth = "build/synth/gateway_ldpc.v"
