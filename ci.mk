@@ -4,7 +4,7 @@
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 CI_OUT = $(BUILD_DIR)/ci
 
-.PHONY: ci ci-place model-check function-check
+.PHONY: ci model-check function-check
 
 # Matrix checks and the generated ROMs and vectors against a fresh copy
 model-check:
@@ -18,11 +18,8 @@ model-check:
 function-check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/signoff_function
 
-# Flow through placement, the early sign-off and the layout check
-ci-place:
-	$(MAKE) report check early
-
 ci:
 	$(MAKE) model-check
 	$(MAKE) function-check
-	$(MAKE) ci-place
+	$(MAKE) ci-flow
+	$(MAKE) own-checks
