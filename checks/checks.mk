@@ -29,8 +29,7 @@ RESET_EDIT ?=
 RESET_VECTORS ?= tests/cases/clean
 
 # Clock tree
-# The specification sets no skew or insertion limit. Skew is held to the 30 ps
-# that the tree is built for, and the latest register to half the period.
+# Skew and insertion targets of the specification, at the slow corner
 CLOCK_DB ?= $(firstword $(wildcard $(BUILD_DIR)/cts/gateway_ldpc.odb) $(BUILD_DIR)/place/gateway_ldpc.odb)
 CLOCK_TREE_REQUIRED ?= $(if $(findstring /place/,$(CLOCK_DB)),0,1)
 CLOCK_SDC ?= constraints/func.sdc

@@ -85,6 +85,7 @@ class Def:
         self.special = []
         self.vias = {}
         self.signal_layers = set()
+        self.signal_m7 = []
         with open(path) as handle:
             text = handle.read()
         text = re.sub(r"#[^\n]*", "", text)
@@ -153,6 +154,10 @@ class Def:
             self.nets[unescape(name)] = connections
             for layer in re.findall(r"(?:ROUTED|NEW)\s+(\S+)", rest):
                 self.signal_layers.add(layer)
+            if re.search(r"(?:ROUTED|NEW)\s+M7\b", rest):
+                for shape in self.wiring(rest):
+                    if shape[0] == "M7":
+                        self.signal_m7.append((unescape(name),) + shape[1:])
 
     def via_extents(self, item):
         """Half widths and heights of a via's metal, by layer."""
@@ -355,6 +360,10 @@ def check_m7(layout, report):
                    "%.3f to %.3f" % (min(periods), max(periods)) if periods else "-"))
     inside = [s for s in layout.special if s[0] == "M7" and any(s[1] < b - 1e-3 and s[3] > a + 1e-3 for a, b in bands)]
     report.result("M7 bands clear", not inside, "%d supply shapes on M7 inside the bands" % len(inside))
+    crossing = [s for s in layout.signal_m7 if any(s[1] < b - 1e-3 and s[3] > a + 1e-3 for a, b in bands)]
+    report.result("M7 bands free of signals", not crossing,
+                  "%d of %d signal wires on M7 inside the bands%s" %
+                  (len(crossing), len(layout.signal_m7), ", first on net " + crossing[0][0] if crossing else ""))
 
 
 def check_layers(layout, flow_dir, report):
