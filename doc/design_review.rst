@@ -1,7 +1,7 @@
 Gateway-LDPC design review
 ==========================
 
-The plan was reviewed against the requirements before design work started, by reviewers who had no part in it and who worked concrete cases through it. A second review of the plan added cases S1 to S4. Each finding below was shown with a failing case, the plan was changed as the fix column says, and the last column names the test, assertion, model check or flow check that covers it. Bench runs are those of ``tb/gateway_ldpc_tb.sv`` (``+test=NAME``), and the core-level bench is ``tb/core/gateway_ldpc_core_tb.sv``.
+The plan was reviewed against the requirements before design work started, by working concrete cases through it. A second review of the plan added cases S1 to S4. Each finding below was shown with a failing case, the plan was changed as the fix column says, and the last column names the test, assertion, model check or flow check that covers it. Bench runs are those of ``tb/gateway_ldpc_tb.sv`` (``+test=NAME``), and the core-level bench is ``tb/core/gateway_ldpc_core_tb.sv``.
 
 .. list-table::
    :header-rows: 1
@@ -67,6 +67,28 @@ The plan was reviewed against the requirements before design work started, by re
      - high
      - The estimates are copied into the packer during the read-out, and the next read-out waits until the packer has sent them.
      - ``stalls`` runs, which hold the first status beat of a codeword for 2,600 cycles while the next codeword decodes to its end
+
+Checks that need a layout
+-------------------------
+
+Three rules of the plan can only be judged on a layout. The landing checks (``make ci``) judge each of them on the routed database that the flow builds at full size, and run 012 is the latest such run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 50 25
+
+   * - rule
+     - check
+     - run
+   * - no register drives more than 32 sinks
+     - ``make register-fanout`` on the routed DEF (largest 32, none over)
+     - ``make own-checks`` in ``make ci``
+   * - a third of the M7 tracks kept free in 43 bands
+     - ``scripts/check_layout.py``: reserved tracks (1,376 of 4,118), no supply or signal shape in the bands
+     - ``make ci-flow`` in ``make ci``
+   * - scan shifts through the clock-gated registers
+     - ``make scan-shift``: all 16 chains of the routed netlist, with the nine gates opened by ``scan_en``, shifted bit by bit in simulation
+     - ``make own-checks`` in ``make ci``
 
 Weaknesses found later
 ----------------------

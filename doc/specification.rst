@@ -380,7 +380,11 @@ There is one clock domain. ``rst_n`` is registered at the pin and distributed by
 Clock
 ~~~~~
 
-``clk`` enters on M5 near the middle of the south edge. It is timed at 709 ps in ``func``, with 25 ps of setup and 8 ps of hold uncertainty, and at 4.0 ns in ``shift``. Every register and macro uses its rising edge. The clock tree is built from the pin after placement, and its skew and insertion delay are not measured yet. Run 004 was timed on an ideal clock.
+``clk`` enters on M5 near the middle of the south edge. It is timed at 709 ps in ``func``, with 25 ps of setup and 8 ps of hold uncertainty, and at 4.0 ns in ``shift``. Every register and macro uses its rising edge.
+
+The tree is built from the pin after placement, with its wires estimated on M5. Its targets at the slow corner are a skew of at most 30 ps between register clock pins and an insertion delay of at most 355 ps, half the period. The skew target keeps the tree's share of a stage's margin near the 25 ps of uncertainty, and the insertion target bounds the latency that the top must balance against. The SRAMs' clock pins are taken off the clock before the tree is built, so that the tree builder does not put them on a tree of their own, and afterwards each SRAM gets a BUFx8 beside its clock pins, fed from the net of the nearest leaf buffer. The SRAMs are thus clocked with the registers that read and write them.
+
+In run 012 the tree gave an insertion delay of 287.6 to 303.9 ps (mean 292.0 ps) and a skew of 16.3 ps at the 26,706 register clock pins, at the slow corner before routing (``make clock-tree``).
 
 Clock gates
 ~~~~~~~~~~~
@@ -426,11 +430,11 @@ The workload run measures ``in_ready`` rising 4 cycles after E, inside the 8 tha
 Scan
 ~~~~
 
-Every register is a scan flop, 26,694 of them in run 004, and the SRAM macros and clock gates are not scanned. Synthesis uses only flops that have a scan twin, and after the floorplan each ``DFFHQNx1``, ``x2`` or ``x3`` is replaced by the ``SDFHx1``, ``x2`` or ``x3`` of the same threshold (``flow/scan_swap.tcl``). The register copies made at placement join the chains like any flop.
+Every register is a scan flop, 26,706 of them in run 012, and the SRAM macros and clock gates are not scanned. Synthesis uses only flops that have a scan twin, and after the floorplan each ``DFFHQNx1``, ``x2`` or ``x3`` is replaced by the ``SDFHx1``, ``x2`` or ``x3`` of the same threshold (``flow/scan_swap.tcl``). The register copies made at placement join the chains like any flop.
 
-The chains are stitched by place after the first global placement (``flow/scan_stitch.tcl``). The flops are sorted west to east into 16 strips of equal count. Each chain runs north through the west half of its strip and back south through the east half, so that its head and tail both end near the south edge, where ``scan_in[i]`` and ``scan_out[i]`` stand in index order from west to east. In run 004 the chains held 1,668 or 1,669 flops.
+The chains are stitched by place after the first global placement (``flow/scan_stitch.tcl``). The flops are sorted west to east into 16 strips of equal count. Each chain runs north through the west half of its strip and back south through the east half, so that its head and tail both end near the south edge, where ``scan_in[i]`` and ``scan_out[i]`` stand in index order from west to east. In run 012 the chains held 1,669 or 1,670 flops.
 
-The ``SDFH`` cell has only the ``QN`` output, so every flop of a chain passes on the inverse of what it holds. A value shifted in therefore leaves a chain inverted once per flop, unchanged from a chain of even length and inverted from one of odd length. In run 004, chains 2, 5, 7, 10, 13 and 15 had 1,669 flops and invert.
+The ``SDFH`` cell has only the ``QN`` output, so every flop of a chain passes on the inverse of what it holds. A value shifted in therefore leaves a chain inverted once per flop, unchanged from a chain of even length and inverted from one of odd length. In run 012, chains 7 and 15 had 1,670 flops and the other 14 chains, with 1,669, invert.
 
 Modes
 ~~~~~
@@ -452,21 +456,23 @@ The engine is a 2:1 rectangle with its long edges north and south, matching the 
 Outline
 ~~~~~~~
 
-The core is sized for 62% utilization by the synthesized cells and the macros. With run 004's netlist:
+The core is sized for 62% utilization by the synthesized cells and the macros. With the netlist of the frozen RTL (run 012):
 
 =============================================  =================================================================
 quantity                                       value
 =============================================  =================================================================
 macros                                         14 x 8.36 x 28.0 + 3 x 8.36 x 33.6 + 2 x 33.25 x 46.8 = 7,232 um2
-synthesized cells (98,993)                     13,816 um2
-core at 62%                                    (7,232 + 13,816) / 0.62 = 33,949 um2
-core of a 2:1 die of height H, 1.08 um margin  (2H - 2.16) x (H - 2.16), so H = 131.91 um
-H on the 0.54 um step nearer 62%               131.76 um (62.14%), against 131.22 um (62.66%)
+synthesized cells (99,321)                     13,844 um2
+core at 62%                                    (7,232 + 13,844) / 0.62 = 33,994 um2
+core of a 2:1 die of height H, 1.08 um margin  (2H - 2.16) x (H - 2.16), so H = 131.99 um
+H on the 0.54 um step nearer 62%               131.76 um (62.22%), against 132.30 um (61.77%)
 die                                            263.52 x 131.76 um
 core                                           261.36 x 129.60 um = 33,872 um2, 480 rows
 =============================================  =================================================================
 
-The height steps by two rows, so the row count stays even. Utilization in run 004 was 62.14% at the floorplan (62.59% with taps) and 70.89% after placement, which added register copies, port buffers and repair. The plan's estimate of 245 x 122 um rested on about 11,000 um2 of cells.
+The height steps by two rows, so the row count stays even. Utilization in run 012 was 62.22% at the floorplan (62.67% with taps), 70.83% after placement, which added register copies, port buffers and repair, and 73.86% after routing, with the clock tree and 11,540 hold buffers.
+
+The outline is fixed from the RTL freeze on. Sign-off holds the die to it with a goal of at most 34,722 um2 on ``die_area_um2`` (263.52 x 131.76 um = 34,721.4 um2). The plan's estimate of 245 x 122 um rested on about 11,000 um2 of cells.
 
 Bands and macro rows
 ~~~~~~~~~~~~~~~~~~~~
@@ -532,7 +538,7 @@ The static drop may be at most 3% of the supply on each rail. Sign-off takes eac
 Size
 ----
 
-The plan was about 80,000 placed cells. Run 004 synthesized 98,993 cells and placed 107,154. The clock tree and hold repair are still to come, so the placed count will grow.
+The plan was about 80,000 placed cells. Run 012 synthesized 99,321 cells, placed 107,518 and routed 120,213, fill and taps aside.
 
 ====================================================  =============  ==============================================================================
 part                                                  planned cells  synthesized
@@ -541,12 +547,19 @@ part                                                  planned cells  synthesized
 read and write shifters                               6,000          about 9,400 (4,700 each)
 slip node with belief registers                       30,000         about 43,000
 loader, sequencer, packer, syndrome, memory wrappers  11,000         about 22,600: packer about 10,000, sequencer about 3,000, the rest about 9,600
-buffers, clock tree and repair                        14,000         8,161 added in placement (run 004); clock tree not built yet
-total                                                 about 80,000   98,993 synthesized, 107,154 placed (run 004)
+buffers, clock tree and repair                        14,000         8,197 added in placement, 12,695 from the tree to routing, among them 11,540 hold buffers and 1,269 clock buffers (run 012)
+total                                                 about 80,000   99,321 synthesized, 107,518 placed, 120,213 routed (run 012)
 ====================================================  =============  ==============================================================================
 
-The unit figures are approximate counts from synthesis, and the rest is the difference to run 004's total. The slip node is the largest miss. Its evidence sums, two marginalizers and the belief array with the copies needed for fanout came to about 43,000 cells, and that part does not depend on the lane count.
+The unit figures are approximate counts from the synthesis of run 004, whose total was 98,993. The slip node is the largest miss. Its evidence sums, two marginalizers and the belief array with the copies needed for fanout came to about 43,000 cells, and that part does not depend on the lane count.
 
 ``LANES`` stays 64. The lane array and the shifters are the only parts that scale with it. At 32 lanes they would give back at most about 17,000 cells, which still leaves about 90,000 placed cells, while a codeword would take twice the cycles, 4,218 at the measured rate. Ninety-six engines would then carry about 66 Gb/s of payload instead of about 131 Gb/s. The plan's size is corrected to the measured count instead, and no function is cut or padded to reach a number.
 
-The SLVT share after placement was 9.45% in run 004, against at most 32%. After 640 register copies for 480 registers, no register drove more than 32 sinks.
+The SLVT share was 8.02% after placement and 8.40% after routing in run 012, against at most 32%. After the register copies, no register drove more than 32 sinks (``make register-fanout``).
+
+Hold repair is the largest addition after placement. At the fast corner, with 8 ps of hold uncertainty and the 5% derate, it added 11,540 buffers, a tenth of the routed cells.
+
+RTL freeze
+----------
+
+The RTL in ``rtl/`` and the macro models in ``macros/`` are frozen at commit 917d1bb, the last commit that changed them, which runs 011 and 012 took through routing and sign-off. From the freeze on, the RTL changes only for a reason that a report, a review finding or a failing test gives, and the run record that makes the change states it. The outline is frozen with the RTL (see Outline).
