@@ -3,7 +3,7 @@ Gateway-LDPC integration notes
 
 Gateway-LDPC is one LDPC decoder engine of the 100G coherent access DSP, delivered as a flat hard macro in ASAP7 that runs at 1.41 GHz. The DSP places 96 copies in its engine array after the demapper. Each copy takes channel LLRs on its west edge, returns decoded bits on its east edge and has its test pins on the south edge. These notes are for the owner of the DSP's top level. The behaviour at the ports is specified in ``doc/interface.rst``, and the design, floorplan and clocking in ``doc/specification.rst``.
 
-Routing and sign-off of the engine are in progress, so no view has been written from a final database yet. Layout figures below are from run 004 (placement) and are marked as such. What is still to be measured is listed at the end.
+The figures below come from run 012, the routed layout of commit 4ce5990, and its whole sign-off. The RTL is frozen at commit 917d1bb.
 
 Hand-off
 --------
@@ -26,7 +26,7 @@ The specification, the interface and the Python model in ``model/`` go with them
 Outline and pins
 ----------------
 
-The engine is 263.52 x 131.76 um (34,721 um2, run 004), a 2:1 rectangle with its long edges north and south, which matches the pitch of the engine array. Its pins are on these edges:
+The engine is 263.52 x 131.76 um (34,721 um2), a 2:1 rectangle with its long edges north and south, which matches the pitch of the engine array. Its pins are on these edges:
 
 ======================================================================  =====  =========
 ports                                                                   edge   layers
@@ -49,9 +49,9 @@ The bands are not symmetric about the engine's middle. A copy placed in MY would
 Power
 -----
 
-VDD and VSS reach the engine only through its M9 pins, vertical stripes of 1.6 um every 24.576 um, and the top's grid should join every stripe, since the engine's drop is measured with all of them as sources. Inside, M8 straps every 5.4 um, M5 straps every 6.144 um and the M1 and M2 rails carry the supply to the cells and macros.
+VDD and VSS reach the engine only through its M9 pins, vertical stripes of 1.6 um with one VDD and one VSS stripe every 12.288 um, and the top's grid should join every stripe, since the engine's drop is measured with all of them as sources. Inside, M8 straps every 5.4 um, M5 straps every 6.144 um and the M1 and M2 rails carry the supply to the cells and macros.
 
-The engine is designed to a static drop of 3% on each rail, which sign-off measures from the M9 pins taken as ideal sources, with each two-port SRAM macro at 1.5 mW and each single-port macro at 2.5 mW (30.5 mW for the 19 macros) and the cells' power from the workload run. In the DSP, the drop across the top's grid up to those pins adds to the engine's own. The DSP's limit must therefore be divided between the levels, and the engine's 3% is its part, not the whole. The engine's drop at the sign-off power is not measured yet.
+The engine is designed to a static drop of 3% on each rail, which sign-off measures from the M9 pins taken as ideal sources, with each two-port SRAM macro at 1.5 mW and each single-port macro at 2.5 mW (30.5 mW for the 19 macros) and the cells' power from the workload run. In the DSP, the drop across the top's grid up to those pins adds to the engine's own. The DSP's limit must therefore be divided between the levels, and the engine's 3% is its part, not the whole. The engine's drop is within 3% on both rails, and its power at TT with the workload's activity is 257.4 mW (run 012).
 
 Clock
 -----
@@ -65,7 +65,7 @@ mode         period    use
 ``shift``    4.0 ns    scan shift
 ===========  ========  ==========================================================
 
-The engine's constraints carry 25 ps of setup and 8 ps of hold uncertainty, which must cover the clock's jitter at the pin. The engine builds its own clock tree from the pin, and the timing models include its insertion delay. The port budgets below count from the mean clock arrival at the engine's port registers, so the top's registers that exchange data with the engine must be balanced against that arrival as the Liberty views give it. The insertion delay is not measured yet.
+The engine's constraints carry 25 ps of setup and 8 ps of hold uncertainty, which must cover the clock's jitter at the pin. The engine builds its own clock tree from the pin, and the timing models include its insertion delay. The port budgets below count from the mean clock arrival at the engine's port registers, so the top's registers that exchange data with the engine must be balanced against that arrival as the Liberty views give it. At SS the clock reaches the engine's registers 287.6 to 303.9 ps after the pin (mean 292.0 ps), measured on the clock-tree database before routing.
 
 Reset
 -----
@@ -89,12 +89,12 @@ ports                                                                  direction
 ``scan_en``                                                            in         held at 0          held at 1
 =====================================================================  =========  =================  ==================
 
-``in_ready`` is driven by a register and ``out_ready`` goes only to registers. ``out_data`` passes a multiplexer after its registers, which run 004 timed with over 100 ps of slack. The SDC files compute the budgets from the mean clock arrival with a helper that they source from the sign-off installation (``/opt/signoff/sdc.tcl``), so the top's flow needs that file at the same path to read them.
+``in_ready`` is driven by a register and ``out_ready`` goes only to registers. ``out_data`` passes a multiplexer after its registers. The SDC files compute the budgets from the mean clock arrival with a helper that they source from the sign-off installation (``/opt/signoff/sdc.tcl``), so the top's flow needs that file at the same path to read them.
 
 Scan
 ----
 
-Every register of the engine is a scan flop, 26,694 of them in run 004, in 16 chains of 1,668 or 1,669 flops. The SRAM macros and the nine clock gates are not scanned. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and its order is that of the routed netlist, since the chains are stitched in the layout.
+Every register of the engine is a scan flop, 26,706 of them, in 16 chains of 1,669 or 1,670 flops. The SRAM macros and the nine clock gates are not scanned. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and its order is that of the routed netlist, since the chains are stitched in the layout.
 
 To shift, the tester or the top's test controller:
 
@@ -104,9 +104,9 @@ To shift, the tester or the top's test controller:
 
 The clock gates pass the clock while ``scan_en`` is 1 and follow their own enables, which are scan flops, during capture. ``rst_n`` has no effect while shifting, because every flop then loads its scan input.
 
-The scan flop (SDFH) has only an inverted output, so every flop of a chain passes on the inverse of what it holds. Patterns must allow for that. The value that reaches a flop has been inverted once for each flop before it, and a chain of odd length returns its input inverted, one of even length unchanged. In run 004, chains 2, 5, 7, 10, 13 and 15 had 1,669 flops.
+The scan flop (SDFH) has only an inverted output, so every flop of a chain passes on the inverse of what it holds. Patterns must allow for that. The value that reaches a flop has been inverted once for each flop before it, and a chain of odd length returns its input inverted, one of even length unchanged. Chains 7 and 15 have 1,670 flops and return their input unchanged, and the other 14 chains have 1,669 and invert it.
 
-Both SDC files hold ``scan_en`` by case analysis, so neither mode times the paths from the ``scan_en`` port to the 26,694 scan-enable pins and the nine gates. That is why the steps above change ``scan_en`` only while the clock is stopped. Its buffer tree is built in placement, and its delay is not measured yet.
+Both SDC files hold ``scan_en`` by case analysis, so neither mode times the paths from the ``scan_en`` port to the 26,706 scan-enable pins and the nine gates. That is why the steps above change ``scan_en`` only while the clock is stopped. Its buffer tree is built in placement, and its delay is not reported.
 
 Timing models and simulation
 ----------------------------
@@ -117,7 +117,7 @@ The three SRAM macros have only a typical Liberty view, which the engine's timin
 
 To simulate the engine in the DSP's RTL, use ``rtl/files.f`` with the project's behavioral models of the SRAM macros in ``macros/`` and a model of the kit's clock gate (``tb/cells/ICGx2_ASAP7_75t_L.v``). The kit's own Verilog models of the macros have other pins, or none at all.
 
-Not measured yet
-----------------
+Checked and not checked
+------------------------
 
-The clock tree, hold repair, routing and extraction of the engine are in progress, and sign-off has not been run on a routed database. Until then the clock insertion delay, the static drop at the sign-off power, the total power, the views themselves and the open M7 bands in the abstract LEF are not measured or checked. The figures above from run 004 come from placement, on ideal clocks and estimated wires.
+The abstract LEF of run 012 obstructs only the engine's own shapes on M7, 5,082 of them, and none lies inside the 43 open bands. A one-off count from the LEF and the layout's blockages showed that, and the landing checks do not repeat it on the LEF. The landing checks do hold the routed layout's own wires out of the bands. The views have not been read by a top-level flow, and the scan-enable tree's delay is not reported.

@@ -2,61 +2,66 @@
 
 Gateway-LDPC is a layered LDPC decoder engine for the 100G coherent access DSP, which places 96 of them after its demapper. It decodes a rate-0.8 quasi-cyclic code of 2,560 bits by offset min-sum in exactly 12 iterations, and it follows 90-degree phase slips of the 16QAM constellation with a four-state slip belief per column. The engine is one flat hard macro in ASAP7 at 1.41 GHz (709 ps), with 64 check-node lanes and 19 SRAM macros.
 
-![Placed engine](doc/figures/placement.png)
+![Routed engine](doc/figures/layout.png)
 
-The picture shows the placed engine of run 004: the LLR banks on the west edge, the posterior and slip-belief macros along the north edge, the delay-line and check-state macros along the south edge, and the reserved M7 bands as vertical stripes.
+The picture shows the routed engine of run 012: the two LLR macros on the west edge, the posterior and slip-belief macros along the north edge, and the delay-line and check-state macros along the south edge, each row in facing pairs around its pin channels.
 
 ## Targets and results
 
+All layout figures come from run 012, which built commit 4ce5990 from an empty folder (`runs/012-rebuild-and-signoff.rst`). Sign-off figures come from `signoff run signoff/gateway_ldpc.toml` on that layout, and bench figures from its bench check. The RTL is that of commit 917d1bb, at which it is frozen.
+
 | target | limit | measured | source |
 |---|---|---|---|
-| clock at SS, 0.63 V, 100 C | 709 ps, 25 ps setup uncertainty, 5% OCV | placed: +25.4 ps worst setup slack, ideal clock | run 005 |
-| hold at FF | 8 ps uncertainty | -13.5 ps before the clock tree | run 005 |
-| codeword rate, 64 lanes | 2,450 cycles | 2,109 cycles | bench workload run, commit 00e7985 |
-| last input beat to first output beat | 2,500 cycles | 2,113 cycles | bench workload run, commit 00e7985 |
-| layer latency, slip update included | 40 cycles | 39 cycles | bench workload run and core-level bench, commit 00e7985 |
+| setup at SS, 0.63 V, 100 C | 709 ps, 25 ps uncertainty, 5% OCV | +27.0 ps worst slack, both modes | sign-off slack, run 012 |
+| hold at FF | 8 ps uncertainty | +6.7 ps worst slack | sign-off slack, run 012 |
+| codeword rate, 64 lanes | 2,450 cycles | 2,109 cycles | sign-off bench, run 012 |
+| last input beat to first output beat | 2,500 cycles | 2,113 cycles | sign-off bench, run 012 |
+| layer latency, slip update included | 40 cycles | 39 cycles | status read-back and core-level bench |
 | lanes | 32 to 64 | 64 | status read-back |
-| outline | 2:1, 62% starting utilization | 263.52 x 131.76 um, 62.14% | run 005 |
-| placed cells | about 80,000 planned | 106,718 | run 005 |
-| SLVT share | at most 32% of cells | 8.24% | run 005 |
-| register fanout | at most 32 sinks | 32 | run 005 |
-| scan | 16 chains | 16 chains of 1,668 to 1,669 flops | run 005 |
-| M7 reservation | a third of the tracks | 33.4% of the M7 tracks | run 005 |
-| static IR drop | 3% per rail | not measured on a routed layout yet | |
-
-Run 005 placed the RTL of commit 00e7985 (`runs/005-placement-of-committed-rtl.rst`); run 004 is the same flow on an earlier working tree. The bench figures come from `signoff run signoff/gateway_ldpc.toml --only lock,design,bench` on that commit.
+| static IR drop | 3% per rail | within 3% on VDD and VSS | sign-off ir, run 012 |
+| power, workload activity at TT | none | 257.4 mW | sign-off power, run 012 |
+| outline | 2:1, 62% starting utilization | 263.52 x 131.76 um (34,721 um2), 62.22% | run 012; sign-off goal die_area_um2 at most 34,722 |
+| cells | about 80,000 planned | 99,321 synthesized, 107,518 placed, 120,213 routed | run 012 |
+| SLVT share | at most 32% of cells | 8.40% | `make vt-mix`, run 012 |
+| register fanout | at most 32 sinks | 32 | `make register-fanout`, run 012 |
+| clock tree at SS | skew 30 ps, insertion 355 ps | 16.3 ps, 287.6 to 303.9 ps | `make clock-tree`, run 012 |
+| scan | 16 chains | 16 chains of 1,669 to 1,670 flops, all shifted | `make scan-shift`, run 012 |
+| M7 reservation | a third of the tracks | 33.4%, no wire of the engine in the bands | `scripts/check_layout.py`, run 012 |
 
 ## Status
 
-The design is not signed off.
+The design is not signed off. Run 012's whole sign-off passed every measured item and failed only on pending rows that listed misses already mended. A whole run with those rows removed is the next step.
 
 Closed:
 - specification, interface and the plan review with its test for every finding (`doc/`)
 - the bit-exact Python model, the matrix with its rank and cycle checks, and the generated ROMs and vectors (`model/`, `tests/cases/`)
-- the RTL at full size, and the top-level testbench with eleven runs that pass on it (`rtl/`, `tb/`)
-- constraints for the `func` and `shift` modes, synthesis, floorplan, power grid, scan insertion, placement and register copies, with placed setup slack inside the 5% window (`constraints/`, `flow/`)
-
-- mutants (28 of 30 caught, 20 of 20 in control logic) and coverage (100% of lines and branches, with five exclusions that carry their reasons), from `signoff run --only lock,design,bench,coverage,mutants` at commit 09511fb
+- the RTL at full size, frozen at commit 917d1bb (`rtl/`, `macros/`), and the top-level testbench with its core-level bench (`tb/`)
+- mutants (28 of 30 caught, 20 of 20 in control logic) and coverage (100% of lines and branches, with five exclusions that carry their reasons)
+- constraints for the `func` and `shift` modes, and the flow from synthesis through scan, placement, register copies, clock tree, routing, GDS and the hand-off views (`constraints/`, `flow/`)
 - the project's own checks (`make own-checks`): scan shift through all 16 chains, the four-state reset state, Vt mix, register fanout, clock tree, layer latency and the floorplan targets, each seen to fail on a bad input in `tests/cases/checks/`
 
 Open:
-- clock tree, routing, GDS, hand-off views, equivalence and the whole sign-off
-- gate-level simulation of the sign-off command
-- placed cells are 106,718 against the planned 80,000; the specification gives the breakdown and why the engine stays at 64 lanes
+- the equivalence proof of the routed netlist against the RTL ends without an answer (`runs/010-equivalence.rst`). Sign-off's own equivalence check of the routed against the synthesized netlist passes, as does the proof of the synthesized netlist against the RTL.
+- the size: 120,213 routed cells against the planned 80,000. `doc/specification.rst` (Size) gives the breakdown and why the engine stays at 64 lanes.
+- the mutant that holds a two-port wrapper's read register enabled survives, because the macro models hold their read data (`doc/design_review.rst`).
+
+`LANES` is 64. Synthesis gave about 99,000 cells at 64 lanes (98,993 in run 004, 99,321 in run 012). At 32 lanes the lane array and the shifters would give back at most about 17,000 cells, which would still leave about 90,000 placed cells, and every codeword would take twice the cycles. The plan's size was corrected to the measured count, and no function was cut or padded.
 
 ## Building and testing
 
-The landing test is `make ci`, which `.ci/run` calls after installing its packages. It checks the model and the generated files, runs the function checks of sign-off, the flow through routing with the early sign-off, and the project's own checks.
+The landing test is `make ci`, which `.ci/run` calls after installing its packages. It checks the model and the generated files, runs the function checks of sign-off (lock, design, bench, coverage, mutants), builds the layout at full size through detailed routing with the early sign-off and the layout checks, tries the equivalence proof, and runs the project's own checks.
 
 | command | what it does |
 |---|---|
-| `make synth` ... `make place` | synthesis and the layout stages through placement, each from the previous checkpoint |
-| `make report check` | placement reports and the floorplan and scan check |
-| `make early` | `signoff run --early` on the placed DEF |
+| `make synth` ... `make route` | synthesis and the layout stages through detailed routing, each from the previous checkpoint |
+| `make gds views` | GDS and the hand-off views (LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC) in `build/views/` |
+| `make own-checks` | the project's own checks on the latest layout |
+| `make equiv` | equivalence of the routed netlist with the RTL |
+| `signoff run signoff/gateway_ldpc.toml` | the whole sign-off, about 85 minutes with `-j 4` |
 | `python3 -m model` | decoding failures with and without slips, slip node on and off |
 | `python3 -m model.vectors` | regenerates `tests/cases/` |
 
-The build folder `build/` may be a link to a cache folder; every result rebuilds from the committed files.
+A stage is rebuilt when the content of its inputs changes. The build folder `build/` may be a link to a cache folder, and every result rebuilds from the committed files.
 
 ## Tools
 
