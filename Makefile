@@ -67,7 +67,7 @@ $(B)/stamps/views.inputs: $(B)/final/$(DESIGN).odb FORCE
 $(B)/stamps/route_checks.inputs: $(B)/final/$(DESIGN).odb FORCE
 	$(call stamp,$@,$(B)/final/$(DESIGN).odb $(B)/reports/route_drc.rpt flow/route_checks.tcl $(LAYOUT_COMMON))
 $(B)/stamps/equiv.inputs: $(B)/final/$(DESIGN).v FORCE
-	$(call stamp,$@,$(B)/final/$(DESIGN).v $(FILE_LIST) $(RTL_SOURCES) $(RTL_HEADERS) $(EQUIV_TOOL_SCRIPTS))
+	$(call stamp,$@,$(B)/final/$(DESIGN).v $(B)/synth/$(DESIGN).v $(FILE_LIST) $(RTL_SOURCES) $(RTL_HEADERS) $(EQUIV_TOOL_SCRIPTS))
 $(B)/stamps/report.inputs: $(B)/place/$(DESIGN).odb FORCE
 	$(call stamp,$@,$(B)/place/$(DESIGN).odb flow/report.tcl $(LAYOUT_COMMON))
 

@@ -11,3 +11,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 010-equivalence,ba2c29f + working tree,route,19.2,0.0,5.0,33,0,17703.2,119327
 011-signoff-fixes,ba2c29f + working tree,route,20.4,0.0,6.8,15,0,17786.6,120213
 012-rebuild-and-signoff,4ce5990,signoff,20.4,0.0,6.8,15,0,17786.6,120213
+013-equivalence-through-synthesis,0504568 + working tree,route,20.4,0.0,6.8,15,0,17786.6,120213
