@@ -97,3 +97,4 @@ These were found by the mutant runs and by reasoning, and they stand as listed m
 
 - A mutant that keeps a two-port wrapper's output register loading in every cycle (``read_pending`` stuck at 1) changes nothing at the ports, because the project's macro model holds its read data between reads. A real macro whose output moves between reads would make that register matter, and no test of ours can see the difference.
 - The delay-line and latency rules are checked by the core-level bench on two vector sets only (``slip`` and ``workload``), not on every run.
+- The equivalence proof of the routed netlist covers only power-ups in which every register copy of placement holds its original's value. Five copies of ``u_slip.u_belief_array.select_copy`` sit behind the slip clock gate and keep a different power-up value until the gate first opens (run 013).

@@ -38,10 +38,11 @@ Closed:
 - the RTL at full size, frozen at commit 917d1bb (`rtl/`, `macros/`), and the top-level testbench with its core-level bench (`tb/`)
 - mutants (28 of 30 caught, 20 of 20 in control logic) and coverage (100% of lines and branches, with five exclusions that carry their reasons)
 - constraints for the `func` and `shift` modes, and the flow from synthesis through scan, placement, register copies, clock tree, routing, GDS and the hand-off views (`constraints/`, `flow/`)
+- equivalence of the routed netlist with the RTL (`make equiv`), proved in two jobs through the synthesized netlist, for every power-up in which each register copy holds its original's value (`runs/013-equivalence-through-synthesis.rst`)
 - the project's own checks (`make own-checks`): scan shift through all 16 chains, the four-state reset state, Vt mix, register fanout, clock tree, layer latency and the floorplan targets, each seen to fail on a bad input in `tests/cases/checks/`
 
 Open:
-- the equivalence proof of the routed netlist against the RTL ends without an answer (`runs/010-equivalence.rst`). Sign-off's own equivalence check of the routed against the synthesized netlist passes, as does the proof of the synthesized netlist against the RTL.
+- power-ups in which a register copy differs from its original are outside the equivalence proof. Five copies behind the slip clock gate keep such a value until the gate first opens.
 - the size: 120,213 routed cells against the planned 80,000. `doc/specification.rst` (Size) gives the breakdown and why the engine stays at 64 lanes.
 - the mutant that holds a two-port wrapper's read register enabled survives, because the macro models hold their read data (`doc/design_review.rst`).
 
