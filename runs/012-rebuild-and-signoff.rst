@@ -37,6 +37,24 @@ of ``make views`` has 5,082 obstructions on M7 and none of them lies inside
 the 43 reserved bands, which a one-off script counted from the LEF and the
 DEF's blockages. That count is not part of the landing checks.
 
+The five worst setup paths at SS all end in the slip unit's evidence sums
+(``u_slip.u_evidence.g_tree[1]`` and ``[2]``, ``group_sum``), from the word
+and LLR delay registers through a chain of full adders, at +20.4 to +26.3 ps.
+The five worst hold paths, +6.8 to +7.7 ps at FF, run between neighbouring
+delay registers of the slip unit (``word_delay``, ``llr_pipe``) and into its
+marginalizer and normalizer. The worst setup path, from
+``build/reports/route_setup_ss.txt``::
+
+    284.9  284.9   clock network delay (propagated)
+     57.7  342.7 v u_slip.word_delay[309]$_DFF_P_/QN (SDFHx1_ASAP7_75t_SL)
+     ...          seven full adders and majority gates, three AOI/OAI levels
+      0.1  889.8 ^ u_slip.u_evidence.g_tree[1].group_sum[47]$_DFF_P_/D (SDFHx2_ASAP7_75t_L)
+    245.8  954.8   clock network delay (propagated)
+    -25.0  929.8   clock uncertainty
+      9.3  939.1   clock reconvergence pessimism
+    -29.0  910.1   library setup time
+           20.4   slack (MET)
+
 Sign-off
 --------
 
