@@ -8,7 +8,7 @@ The picture shows the routed engine of run 012: the two LLR macros on the west e
 
 ## Targets and results
 
-All layout figures come from run 012, which built commit 4ce5990 from an empty folder (`runs/012-rebuild-and-signoff.rst`). Sign-off figures come from `signoff run signoff/gateway_ldpc.toml` on that layout, and bench figures from its bench check. The RTL is that of commit 917d1bb, at which it is frozen.
+The engine is one level with no hardened blocks inside, so its flat timing is the level's own timing. All layout figures come from run 012, which built commit 4ce5990 from an empty folder (`runs/012-rebuild-and-signoff.rst`). Sign-off figures come from `signoff run signoff/gateway_ldpc.toml` on that layout, and bench figures from its bench check. The RTL is that of commit 917d1bb, at which it is frozen.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -50,7 +50,7 @@ Open:
 
 ## Building and testing
 
-The landing test is `make ci`, which `.ci/run` calls after installing its packages. It checks the model and the generated files, runs the function checks of sign-off (lock, design, bench, coverage, mutants), builds the layout at full size through detailed routing with the early sign-off and the layout checks, tries the equivalence proof, and runs the project's own checks.
+The landing test is `make ci`, which `.ci/run` calls after installing its packages. It checks the model and the generated files, runs the function checks of sign-off (lock, design, bench, coverage, mutants), builds the layout at full size through detailed routing with the early sign-off and the layout checks, proves the routed netlist equal to the RTL, and runs the project's own checks. From a fresh clone with an empty HOME it took 16 minutes on this machine's 15 cores with `THREADS=8`.
 
 | command | what it does |
 |---|---|
