@@ -51,7 +51,7 @@ Power
 
 VDD and VSS reach the engine only through its M9 pins, vertical stripes of 1.6 um with one VDD and one VSS stripe every 12.288 um, and the top's grid should join every stripe, since the engine's drop is measured with all of them as sources. Inside, M8 straps every 5.4 um, M5 straps every 6.144 um and the M1 and M2 rails carry the supply to the cells and macros.
 
-The engine is designed to a static drop of 3% on each rail, which sign-off measures from the M9 pins taken as ideal sources, with each two-port SRAM macro at 1.5 mW and each single-port macro at 2.5 mW (30.5 mW for the 19 macros) and the cells' power from the workload run. In the DSP, the drop across the top's grid up to those pins adds to the engine's own. The DSP's limit must therefore be divided between the levels, and the engine's 3% is its part, not the whole. The engine's drop is within 3% on both rails, and its power at TT with the workload's activity is 257.4 mW (run 012).
+The engine is designed to a static drop of 3% on each rail, which sign-off measures from the M9 pins taken as ideal sources, with each two-port SRAM macro at 1.5 mW and each single-port macro at 2.5 mW (30.5 mW for the 19 macros) and the cells' power from the workload run. In the DSP, the drop across the top's grid up to those pins adds to the engine's own. The DSP's limit must therefore be divided between the levels, and the engine's 3% is its part, not the whole. The engine's own drop is 2.19% (15.3 mV), and its power at TT with the workload's activity is 257.4 mW (run 014).
 
 Clock
 -----

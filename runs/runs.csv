@@ -12,3 +12,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 011-signoff-fixes,ba2c29f + working tree,route,20.4,0.0,6.8,15,0,17786.6,120213
 012-rebuild-and-signoff,4ce5990,signoff,20.4,0.0,6.8,15,0,17786.6,120213
 013-equivalence-through-synthesis,0504568 + working tree,route,20.4,0.0,6.8,15,0,17786.6,120213
+014-whole-signoff-pass,0504568,signoff,27.0,0.0,6.7,15,0,17786.6,120213

@@ -8,35 +8,37 @@ The picture shows the routed engine of run 012: the two LLR macros on the west e
 
 ## Targets and results
 
-The engine is one level with no hardened blocks inside, so its flat timing is the level's own timing. All layout figures come from run 012, which built commit 4ce5990 from an empty folder (`runs/012-rebuild-and-signoff.rst`). Sign-off figures come from `signoff run signoff/gateway_ldpc.toml` on that layout, and bench figures from its bench check. The RTL is that of commit 917d1bb, at which it is frozen.
+The engine is one level with no hardened blocks inside, so its flat timing is the level's own timing. All layout figures come from run 012, which built commit 4ce5990 from an empty folder (`runs/012-rebuild-and-signoff.rst`). Later commits did not change the layout, and the landing test rebuilt it at the head with the same figures. Sign-off figures come from run 014, the whole `signoff run signoff/gateway_ldpc.toml` on that layout with the configuration of commit 0504568 (`runs/014-whole-signoff-pass.rst`), and bench figures from its bench check. The RTL is that of commit 917d1bb, at which it is frozen.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C | 709 ps, 25 ps uncertainty, 5% OCV | +27.0 ps worst slack, both modes | sign-off slack, run 012 |
-| hold at FF | 8 ps uncertainty | +6.7 ps worst slack | sign-off slack, run 012 |
-| codeword rate, 64 lanes | 2,450 cycles | 2,109 cycles | sign-off bench, run 012 |
-| last input beat to first output beat | 2,500 cycles | 2,113 cycles | sign-off bench, run 012 |
+| setup at SS, 0.63 V, 100 C | 709 ps, 25 ps uncertainty, 5% OCV | +27.0 ps worst slack | sign-off slack, run 014 |
+| hold at FF | 8 ps uncertainty | +6.7 ps worst slack, both modes | sign-off slack, run 014 |
+| scan shift at SS | 4.0 ns | +2,048 ps worst setup slack | sign-off slack, run 014 |
+| codeword rate, 64 lanes | 2,450 cycles | 2,109 cycles | sign-off bench, run 014 |
+| last input beat to first output beat | 2,500 cycles | 2,113 cycles | sign-off bench, run 014 |
 | layer latency, slip update included | 40 cycles | 39 cycles | status read-back and core-level bench |
 | lanes | 32 to 64 | 64 | status read-back |
-| static IR drop | 3% per rail | within 3% on VDD and VSS | sign-off ir, run 012 |
-| power, workload activity at TT | none | 257.4 mW | sign-off power, run 012 |
-| outline | 2:1, 62% starting utilization | 263.52 x 131.76 um (34,721 um2), 62.22% | run 012; sign-off goal die_area_um2 at most 34,722 |
+| static IR drop | 3% per rail | 2.19% (15.3 mV) | sign-off ir, run 014 |
+| power, workload activity at TT | none | 257.4 mW | sign-off power, run 014 |
+| clock at the registers | sign-off's slew and skew limits | 19.7 ps skew, 25.3 ps slew, 266.4 ps latency | sign-off clocks, run 014 |
+| outline | 2:1, 62% starting utilization | 263.52 x 131.76 um (34,721 um2), 62.22% | run 012; sign-off goal die_area_um2 at most 34,722, run 014 |
 | cells | about 80,000 planned | 99,321 synthesized, 107,518 placed, 120,213 routed | run 012 |
 | SLVT share | at most 32% of cells | 8.40% | `make vt-mix`, run 012 |
 | register fanout | at most 32 sinks | 32 | `make register-fanout`, run 012 |
-| clock tree at SS | skew 30 ps, insertion 355 ps | 16.3 ps, 287.6 to 303.9 ps | `make clock-tree`, run 012 |
+| clock tree at SS, before routing | skew 30 ps, insertion 355 ps | 16.3 ps, 287.6 to 303.9 ps | `make clock-tree`, run 012 |
 | scan | 16 chains | 16 chains of 1,669 to 1,670 flops, all shifted | `make scan-shift`, run 012 |
 | M7 reservation | a third of the tracks | 33.4%, no wire of the engine in the bands | `scripts/check_layout.py`, run 012 |
 
 ## Status
 
-The design is not signed off. Run 012's whole sign-off passed every measured item and failed only on pending rows that listed misses already mended. A whole run with those rows removed is the next step.
+The design is signed off: run 014 ended in SIGNOFF PASS, with nothing on the pending list (`signoff/pending` is empty). The DRC deck of sign-off judges 76 of the die's 378 windows, and the SRAMs have typical timing views only, so paths through them are estimates at SS and FF.
 
 Closed:
 - specification, interface and the plan review with its test for every finding (`doc/`)
 - the bit-exact Python model, the matrix with its rank and cycle checks, and the generated ROMs and vectors (`model/`, `tests/cases/`)
 - the RTL at full size, frozen at commit 917d1bb (`rtl/`, `macros/`), and the top-level testbench with its core-level bench (`tb/`)
-- mutants (28 of 30 caught, 20 of 20 in control logic) and coverage (100% of lines and branches, with five exclusions that carry their reasons)
+- mutants (29 of 30 caught, and every mutant of the control logic) and coverage (100% of lines and branches, with five exclusions that carry their reasons)
 - constraints for the `func` and `shift` modes, and the flow from synthesis through scan, placement, register copies, clock tree, routing, GDS and the hand-off views (`constraints/`, `flow/`)
 - equivalence of the routed netlist with the RTL (`make equiv`), proved in two jobs through the synthesized netlist, for every power-up in which each register copy holds its original's value (`runs/013-equivalence-through-synthesis.rst`)
 - the project's own checks (`make own-checks`): scan shift through all 16 chains, the four-state reset state, Vt mix, register fanout, clock tree, layer latency and the floorplan targets, each seen to fail on a bad input in `tests/cases/checks/`
@@ -58,7 +60,7 @@ The landing test is `make ci`, which `.ci/run` calls after installing its packag
 | `make gds views` | GDS and the hand-off views (LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC) in `build/views/` |
 | `make own-checks` | the project's own checks on the latest layout |
 | `make equiv` | equivalence of the routed netlist with the RTL |
-| `signoff run signoff/gateway_ldpc.toml` | the whole sign-off, about 85 minutes with `-j 4` |
+| `signoff run signoff/gateway_ldpc.toml` | the whole sign-off, about 80 minutes with `-j 4` |
 | `python3 -m model` | decoding failures with and without slips, slip node on and off |
 | `python3 -m model.vectors` | regenerates `tests/cases/` |
 
