@@ -57,8 +57,8 @@ Notes
 The DRC deck ran on the 76 windows that sign-off drew, and the three SRAM
 masters, which have no layout in the kit, were taken as their LEF pins. A
 second draw, ``signoff run signoff/gateway_ldpc.toml -j 4 --only drc --seed 2
---out build/signoff_drc_seed2``, judged another 76 windows and passed as well
-(3 of 3 items, 31 minutes). The remaining windows were not judged. The
+--out build/signoff_drc_seed2``, judged a second draw of 76 windows, which may overlap the first, and passed as well
+(3 of 3 items, 31 minutes). The windows outside both draws were not judged. The
 static drop is measured from the 63 M9 pin shapes of each rail taken as ideal
 sources. The SRAM timing views are typical only, so paths that touch a macro
 are estimates at SS and FF. The surviving mutant holds a two-port wrapper's

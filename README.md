@@ -32,7 +32,7 @@ The engine is one level with no hardened blocks inside, so its flat timing is th
 
 ## Status
 
-The design is signed off: run 014 ended in SIGNOFF PASS, with nothing on the pending list (`signoff/pending` is empty). The DRC deck of sign-off judges 76 of the die's 378 windows, and a second draw of 76 more passed too, and the SRAMs have typical timing views only, so paths through them are estimates at SS and FF.
+The design is signed off: run 014 ended in SIGNOFF PASS, with nothing on the pending list (`signoff/pending` is empty). The DRC deck of sign-off judges 76 of the die's 378 windows, and a second draw of 76 windows passed too, and the SRAMs have typical timing views only, so paths through them are estimates at SS and FF.
 
 Closed:
 - specification, interface and the plan review with its test for every finding (`doc/`)
