@@ -85,3 +85,8 @@ max = 2560
 [[goal]]
 figure = "bench_lanes"
 min = 32
+
+# outline fixed at RTL freeze: 263.52 x 131.76 um, a 2:1 die at 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 34722

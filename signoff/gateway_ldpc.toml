@@ -62,8 +62,3 @@ reason = "P_new is at most 46 in magnitude (31 + 15) and Leff_old at most 16, so
 module = "ldpc_slip_unit"
 text = ["end else if (belief_read_data[47:36] == 12'd0) begin"]
 reason = "every belief written is normalized so that one state is 0, and a word never written is only read for a codeword with slip disabled, whose estimates are forced to 0"
-
-# Outline of the RTL freeze: 263.52 x 131.76 um at 62% starting utilization
-[[goal]]
-figure = "die_area_um2"
-max = 34722
