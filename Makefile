@@ -55,7 +55,7 @@ $(B)/stamps/power.inputs: $(B)/scan/$(DESIGN).odb FORCE
 $(B)/stamps/place.inputs: $(B)/power/$(DESIGN).odb FORCE
 	$(call stamp,$@,$(B)/power/$(DESIGN).odb flow/place.tcl flow/register_clone.tcl flow/scan_stitch.tcl $(LAYOUT_COMMON))
 $(B)/stamps/cts.inputs: $(B)/place/$(DESIGN).odb FORCE
-	$(call stamp,$@,$(B)/place/$(DESIGN).odb flow/cts.tcl $(LAYOUT_COMMON))
+	$(call stamp,$@,$(B)/place/$(DESIGN).odb flow/cts.tcl flow/scan_restitch.tcl $(LAYOUT_COMMON))
 $(B)/stamps/global_route.inputs: $(B)/cts/$(DESIGN).odb FORCE
 	$(call stamp,$@,$(B)/cts/$(DESIGN).odb flow/global_route.tcl $(LAYOUT_COMMON))
 $(B)/stamps/route.inputs: $(B)/global_route/$(DESIGN).odb FORCE

@@ -133,12 +133,83 @@ foreach inst [lsort -unique [lmap iterm $macro_clock_pins { $iterm getInst }]] {
 detailed_placement
 puts "clock tree: $index SRAMs clocked by buffers of their own beside the register tree's leaves"
 
+source flow/scan_restitch.tcl
+
 # Timing with the tree
 # Port budgets count from the mean register arrival once the tree is built,
 # so the constraints are read again before repair.
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SRAM clocks ahead of the registers
+# The SRAM inputs ask for 50 ps of hold, and the registers that drive them
+# launch at the mean register arrival. Each SRAM buffer is therefore fed from
+# a higher net of the tree, through a tap buffer beside that net's driver,
+# until its clock pins lead the mean register arrival at FF by this much.
+# The SRAM inputs have over 300 ps of setup slack at SS, and the read paths
+# gain the time.
+set macro_lead 60
+set tap_master BUFx8_ASAP7_75t_L
+
+proc clock_arrival {scene pin} {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no rising clock arrival at $pin"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return "NULL"
+}
+
+proc iterm_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+set register_arrival [mean_clock_arrival clk ff]
+set target [expr {$register_arrival - $macro_lead}]
+for {set index 0} {[set buffer [$block findInst macro_clock_buffer_$index]] ne "NULL"} {incr index} {
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set macro_pin [iterm_name $iterm]
+        }
+    }
+    set before [clock_arrival ff $macro_pin]
+
+    # One level up at a time, through buffers of the free tree
+    set net [[$buffer findITerm A] getNet]
+    set tap ""
+    while {[clock_arrival ff $macro_pin] > $target && [set driver [net_driver $net]] ne "NULL"} {
+        set net [[[$driver getInst] findITerm A] getNet]
+        if {[net_driver $net] eq "NULL"} break
+        set box [[[net_driver $net] getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$tap eq ""} {
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm A] connect $net
+            set tap [insert_buffer -buffer_cell $tap_master -load_pins [list [iterm_name [$buffer findITerm A]]] \
+                -location [list [um $x] [um $y]] -buffer_name macro_clock_tap_$index -net_name macro_clock_tap_$index]
+            set tap [$block findInst [get_full_name $tap]]
+        } else {
+            [$tap findITerm A] disconnect
+            [$tap findITerm A] connect $net
+            $tap setLocation $x $y
+        }
+        estimate_parasitics -placement
+    }
+    puts [format "clock tree: %s at %.1f ps at FF, %.1f beside the leaves, registers at %.1f" \
+        $macro_pin [clock_arrival ff $macro_pin] $before $register_arrival]
+}
+detailed_placement
 estimate_parasitics -placement
 
 report_clock_skew -setup
