@@ -18,7 +18,7 @@ RTL_SOURCES = $(shell sed -e 's,//.*,,' -e 's,\#.*,,' $(FILE_LIST) 2>/dev/null |
 RTL_HEADERS = $(wildcard $(dir $(FILE_LIST))*.vh $(dir $(FILE_LIST))*.svh)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan power place report check early picture cts global_route route route_checks gds views equiv layout_picture ci-flow clean FORCE
+.PHONY: all synth floorplan scan power place report check early picture cts global_route route route_checks gds views views-check equiv layout_picture ci-flow clean FORCE
 all: report check
 
 # Content stamps
@@ -45,6 +45,8 @@ synth: $(B)/synth/$(DESIGN).v
 
 # Layout stages, each from the checkpoint of the one before
 LAYOUT_COMMON = flow/views.tcl constraints/func.sdc tools/tools.mk
+VIEW_CORNERS := ss tt ff
+VIEW_MODES := func shift
 
 $(B)/stamps/floorplan.inputs: $(B)/synth/$(DESIGN).v FORCE
 	$(call stamp,$@,$(B)/synth/$(DESIGN).v flow/floorplan.tcl $(LAYOUT_COMMON),$(shell $(LAYOUT_TOOL) --version))
@@ -64,6 +66,8 @@ $(B)/stamps/gds.inputs: $(B)/final/$(DESIGN).def FORCE
 	$(call stamp,$@,$(B)/final/$(DESIGN).def flow/gds.py,$(shell klayout -v))
 $(B)/stamps/views.inputs: $(B)/final/$(DESIGN).odb FORCE
 	$(call stamp,$@,$(B)/final/$(DESIGN).odb flow/write_views.tcl $(LAYOUT_COMMON))
+$(VIEW_MODES:%=$(B)/stamps/sdc_%.inputs): $(B)/stamps/sdc_%.inputs: $(B)/stamps/views.inputs $(foreach corner,$(VIEW_CORNERS),$(B)/reports/clock_latency_$(corner).txt) FORCE
+	$(call stamp,$@,$(B)/stamps/views.inputs $(foreach corner,$(VIEW_CORNERS),$(B)/reports/clock_latency_$(corner).txt) constraints/$*.sdc flow/write_sdc.tcl)
 $(B)/stamps/route_checks.inputs: $(B)/final/$(DESIGN).odb FORCE
 	$(call stamp,$@,$(B)/final/$(DESIGN).odb $(B)/reports/route_drc.rpt flow/route_checks.tcl $(LAYOUT_COMMON))
 $(B)/stamps/equiv.inputs: $(B)/final/$(DESIGN).v FORCE
@@ -110,23 +114,57 @@ $(B)/final/$(DESIGN).gds: $(B)/stamps/gds.inputs
 	@python3 flow/gds.py --def $(B)/final/$(DESIGN).def --out $@ > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
 
 # Hand-off views, one session a corner
-VIEW_CORNERS := ss tt ff
 VIEWS := $(foreach corner,$(VIEW_CORNERS),$(B)/views/$(DESIGN)_$(corner).lib $(B)/views/$(DESIGN)_$(corner).spef) \
-	$(B)/views/$(DESIGN).lef $(B)/views/$(DESIGN).v $(B)/views/$(DESIGN).gds $(B)/views/func.sdc $(B)/views/shift.sdc
+	$(B)/views/$(DESIGN).lef $(B)/views/$(DESIGN).v $(B)/views/$(DESIGN).gds $(foreach mode,$(VIEW_MODES),$(B)/views/$(mode).sdc)
 
 $(B)/views/$(DESIGN)_%.lib: $(B)/stamps/views.inputs
-	@mkdir -p $(B)/views
+	@mkdir -p $(B)/views $(LOGS)
 	@echo "views at $*, log in $(LOGS)/views_$*.log"
 	@VIEW_CORNER=$(shell echo $* | tr a-z A-Z) $(call run_layout,flow/write_views.tcl) > $(LOGS)/views_$*.log 2>&1 || { tail -20 $(LOGS)/views_$*.log; exit 1; }
-$(B)/views/$(DESIGN)_%.spef: $(B)/views/$(DESIGN)_%.lib
+$(B)/views/$(DESIGN)_%.spef $(B)/reports/clock_latency_%.txt: $(B)/views/$(DESIGN)_%.lib
 	@test -f $@
 $(B)/views/$(DESIGN).lef $(B)/views/$(DESIGN).v: $(B)/views/$(DESIGN)_ss.lib
 	@test -f $@
 $(B)/views/$(DESIGN).gds: $(B)/final/$(DESIGN).gds
 	cp $< $@
-$(B)/views/%.sdc: constraints/%.sdc
-	@mkdir -p $(B)/views
-	cp $< $@
+
+# Constraints of each mode with the port budgets as plain numbers, resolved at
+# SS once every corner has given its clock latency
+$(B)/views/%.sdc: $(B)/stamps/sdc_%.inputs
+	@echo "standalone $*.sdc, log in $(LOGS)/views_$*.log"
+	@VIEW_MODE=$* $(call run_layout,flow/write_sdc.tcl) > $(LOGS)/views_$*.log 2>&1 || { tail -20 $(LOGS)/views_$*.log; exit 1; }
+
+# Timing models against the extracted layout at each corner, the hand-off SDC
+# of each mode against the mode's own constraints at SS, then the abstract's M7
+# bands. MODEL_EDIT names a script that filters a copy of each model first, and
+# SDC_EDIT a sed script for a copy of each SDC.
+MODEL_EDIT ?=
+SDC_EDIT ?=
+ABSTRACT_LEF ?= $(B)/views/$(DESIGN).lef
+MODEL_CHECK_DIR = $(B)/views_check
+MODEL_CHECK_RUNS = $(foreach corner,$(VIEW_CORNERS),$(corner)-layout-func $(corner)-model-func) ss-layout-shift
+views-check: $(VIEWS)
+	@rm -rf $(MODEL_CHECK_DIR)
+	@mkdir -p $(MODEL_CHECK_DIR) $(LOGS)
+	@for corner in $(if $(MODEL_EDIT),$(VIEW_CORNERS)); do \
+		python3 $(MODEL_EDIT) < $(B)/views/$(DESIGN)_$$corner.lib > $(MODEL_CHECK_DIR)/$(DESIGN)_$$corner.lib \
+			|| { echo "views check: FAIL, $(MODEL_EDIT) wrote no model"; exit 1; }; \
+	done
+	@for mode in $(if $(SDC_EDIT),$(VIEW_MODES)); do \
+		sed -f $(SDC_EDIT) $(B)/views/$$mode.sdc > $(MODEL_CHECK_DIR)/$$mode.sdc || { echo "views check: FAIL, $(SDC_EDIT) wrote no SDC"; exit 1; }; \
+	done
+	@failed=0; for run in $(MODEL_CHECK_RUNS); do \
+		set -- $$(echo $$run | tr - ' '); \
+		log=$(LOGS)/views_check_$$run.log; \
+		CHECK_CORNER=$$1 CHECK_SIDE=$$2 CHECK_MODE=$$3 CHECK_DIR=$(MODEL_CHECK_DIR) \
+			CHECK_MODEL=$(if $(MODEL_EDIT),$(MODEL_CHECK_DIR),$(B)/views)/$(DESIGN)_$$1.lib \
+			CHECK_SDC=$(if $(SDC_EDIT),$(MODEL_CHECK_DIR),$(B)/views)/$$3.sdc \
+			$(call run_layout,flow/check_models.tcl) > $$log 2>&1 || failed=1; \
+		grep -q '^models:' $$log && sed -n '/^models:/,$$p' $$log || tail -5 $$log; \
+	done; \
+	python3 scripts/check_layout.py --floorplan $(B)/floorplan/$(DESIGN).def --lef $(ABSTRACT_LEF) || failed=1; \
+	if [ $$failed -eq 0 ]; then echo "views check: PASS"; else echo "views check: FAIL"; fi; \
+	exit $$failed
 
 # Checks of the routed layout, and the slack on extracted wires
 $(B)/reports/route_checks.txt: $(B)/stamps/route_checks.inputs

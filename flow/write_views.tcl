@@ -7,7 +7,8 @@ source flow/views.tcl
 set corner $::env(VIEW_CORNER)
 set suffix [string tolower $corner]
 set views $build_dir/views
-file mkdir $views
+set reports $build_dir/reports
+file mkdir $views $reports
 
 read_physical_views
 foreach file [corner_libraries $corner] {
@@ -20,9 +21,11 @@ read_db $build_dir/final/gateway_ldpc.odb
 # model is written from a copy of the functional constraints without it. The
 # top gives its own drivers.
 set handle [open constraints/func.sdc]
-set constraints [regsub -all -line {^set_driving_cell .*$} [read $handle] ""]
+set constraints [read $handle]
 close $handle
-set model_sdc $views/gateway_ldpc_model.sdc
+set drivers [regexp -all -inline -line {^set_driving_cell .*$} $constraints]
+set constraints [regsub -all -line {^set_driving_cell .*$} $constraints ""]
+set model_sdc $reports/views_model.sdc
 set handle [open $model_sdc w]
 puts -nonewline $handle $constraints
 close $handle
@@ -41,6 +44,16 @@ read_spef $views/gateway_ldpc_$suffix.spef
 
 write_timing_model -library_name gateway_ldpc_$suffix -cell_name gateway_ldpc $views/gateway_ldpc_$suffix.lib
 puts [format "views: %s setup WNS %.1f ps, hold WNS %.1f ps" $corner [worst_slack -max] [worst_slack -min]]
+
+# Mean register clock latency, which the hand-off SDC names
+# The driving cells go back first, so that the figure is the one under the
+# functional constraints themselves.
+foreach line $drivers {
+    eval $line
+}
+set handle [open $reports/clock_latency_$suffix.txt w]
+puts $handle [format %.3f [mean_clock_arrival clk]]
+close $handle
 
 # Corner-free views, written once
 if {$corner eq "SS"} {

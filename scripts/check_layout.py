@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds the floorplan and placed DEF of gateway_ldpc to its floorplan and scan targets, and the routed figures to the misses that signoff/pending allows."""
+"""Holds the floorplan and placed DEF of gateway_ldpc to its floorplan and scan targets, the routed figures to the misses that signoff/pending allows, and the abstract LEF to the open M7 bands."""
 
 import argparse
 import glob
@@ -342,14 +342,23 @@ def check_pins(layout, report):
     report.result("pin layers", not high, "no signal pin above %s%s" % (TOP_SIGNAL_LAYER, ": " + ", ".join(high[:5]) if high else ""))
 
 
+def m7_bands(layout):
+    """x extents of the M7 blockages that span the die's full height."""
+    return sorted((b[1], b[3]) for b in layout.blockages if b[0] == "M7" and
+                  b[2] <= layout.die[1] + 1e-3 and b[4] >= layout.die[3] - 1e-3)
+
+
+def inside_band(shape, bands):
+    return any(shape[1] < b - 1e-3 and shape[3] > a + 1e-3 for a, b in bands)
+
+
 def check_m7(layout, report):
     track = layout.tracks.get(("M7", "X"))
     if track is None:
         report.result("M7 reservation", False, "no M7 tracks in %s" % layout.path)
         return
     start, count, step = track
-    bands = sorted((b[1], b[3]) for b in layout.blockages if b[0] == "M7" and
-                   b[2] <= layout.die[1] + 1e-3 and b[4] >= layout.die[3] - 1e-3)
+    bands = m7_bands(layout)
     blocked = sum(1 for i in range(count) if any(a <= start + i * step <= b for a, b in bands))
     share = blocked / float(count)
     periods = [b[0] - a[0] for a, b in zip(bands, bands[1:])]
@@ -358,12 +367,120 @@ def check_m7(layout, report):
                   "%d of %d M7 tracks (%.1f%%) under %d full-height bands every %s um" %
                   (blocked, count, 100 * share, len(bands),
                    "%.3f to %.3f" % (min(periods), max(periods)) if periods else "-"))
-    inside = [s for s in layout.special if s[0] == "M7" and any(s[1] < b - 1e-3 and s[3] > a + 1e-3 for a, b in bands)]
+    inside = [s for s in layout.special if s[0] == "M7" and inside_band(s, bands)]
     report.result("M7 bands clear", not inside, "%d supply shapes on M7 inside the bands" % len(inside))
-    crossing = [s for s in layout.signal_m7 if any(s[1] < b - 1e-3 and s[3] > a + 1e-3 for a, b in bands)]
+    crossing = [s for s in layout.signal_m7 if inside_band(s, bands)]
     report.result("M7 bands free of signals", not crossing,
                   "%d of %d signal wires on M7 inside the bands%s" %
                   (len(crossing), len(layout.signal_m7), ", first on net " + crossing[0][0] if crossing else ""))
+
+
+class Abstract:
+    """Outline and shapes of the macro in an abstract LEF, each shape as (owner, layer, x0, y0, x1, y1)."""
+
+    BLOCKS = ("MACRO", "PIN", "PORT", "OBS", "UNITS")
+    NAMED = ("MACRO", "PIN", "UNITS")
+
+    def __init__(self, path):
+        self.path = path
+        self.macro = None
+        self.size = None
+        self.origin = (0.0, 0.0)
+        self.shapes = []
+        self.unread = []
+        with open(path) as handle:
+            tokens = re.sub(r"#[^\n]*", "", handle.read()).split()
+        stack = []
+        pin = None
+        layer = None
+        index = 0
+        while index < len(tokens):
+            word = tokens[index]
+            index += 1
+            if word in self.BLOCKS:
+                if word in ("MACRO", "PIN"):
+                    name = tokens[index]
+                    index += 1
+                    if word == "MACRO":
+                        if self.macro is not None:
+                            self.unread.append("second MACRO " + name)
+                        self.macro = name
+                    else:
+                        pin = name
+                stack.append(word)
+                layer = None
+                continue
+            if word == "END":
+                block = stack.pop() if stack else "LIBRARY"
+                if block in self.NAMED or block == "LIBRARY":
+                    index += 1
+                layer = None
+                continue
+            statement = [word]
+            while statement[-1] != ";" and index < len(tokens):
+                statement.append(tokens[index])
+                index += 1
+            if statement[-1] != ";":
+                self.unread.append("unterminated " + " ".join(statement))
+                break
+            statement = statement[:-1]
+            if not statement:
+                continue
+            where = stack[-1] if stack else None
+            if where in ("PORT", "OBS"):
+                owner = "OBS" if where == "OBS" else "PIN " + pin
+                layer = self.geometry(owner, statement, layer)
+            elif where == "MACRO" and statement[0] == "SIZE" and len(statement) == 4 and statement[2] == "BY":
+                self.size = (float(statement[1]), float(statement[3]))
+            elif where == "MACRO" and statement[0] == "ORIGIN" and len(statement) == 3:
+                self.origin = (float(statement[1]), float(statement[2]))
+
+    def geometry(self, owner, statement, layer):
+        keyword = statement[0]
+        if keyword == "LAYER":
+            return statement[1]
+        if keyword == "WIDTH":
+            return layer
+        values = statement[1:]
+        if values[:1] == ["MASK"]:
+            values = values[2:]
+        try:
+            numbers = [float(v) for v in values]
+        except ValueError:
+            numbers = []
+        if keyword not in ("RECT", "POLYGON") or layer is None or len(numbers) < 4 or len(numbers) % 2 or \
+           (keyword == "RECT" and len(numbers) != 4):
+            self.unread.append(" ".join(statement))
+            return layer
+        xs, ys = numbers[0::2], numbers[1::2]
+        self.shapes.append((owner, layer, min(xs) + self.origin[0], min(ys) + self.origin[1],
+                            max(xs) + self.origin[0], max(ys) + self.origin[1]))
+        return layer
+
+
+def check_abstract(path, floorplan, report):
+    abstract = Abstract(path)
+    if abstract.macro is None or abstract.size is None:
+        report.result("abstract", False, "no MACRO with a SIZE in %s" % path)
+        return
+    width = floorplan.die[2] - floorplan.die[0]
+    height = floorplan.die[3] - floorplan.die[1]
+    report.result("abstract outline", abs(abstract.size[0] - width) < 1e-3 and abs(abstract.size[1] - height) < 1e-3,
+                  "%s %.3f x %.3f um, die %.3f x %.3f um" % (abstract.macro, abstract.size[0], abstract.size[1], width, height))
+    report.result("abstract read", not abstract.unread,
+                  "%d shapes%s" % (len(abstract.shapes), "; not read: " + "; ".join(abstract.unread[:3]) if abstract.unread else ""))
+    bands = m7_bands(floorplan)
+    shifted = [(owner, layer, x0 + floorplan.die[0], y0 + floorplan.die[1], x1 + floorplan.die[0], y1 + floorplan.die[1])
+               for owner, layer, x0, y0, x1, y1 in abstract.shapes if layer == TOP_SIGNAL_LAYER]
+    inside = [shape for shape in shifted if inside_band(shape[1:], bands)]
+    obstructions = sum(1 for shape in inside if shape[0] == "OBS")
+    first = ""
+    if inside:
+        owner, _, x0, y0, x1, y1 = inside[0]
+        first = " (%d in obstructions, %d in pins), first %s at (%.3f, %.3f) (%.3f, %.3f)" % \
+            (obstructions, len(inside) - obstructions, owner, x0, y0, x1, y1)
+    report.result("abstract M7 bands", bool(bands) and bool(shifted) and not inside,
+                  "%d of %d M7 shapes inside the %d bands%s" % (len(inside), len(shifted), len(bands), first))
 
 
 def check_layers(layout, flow_dir, report):
@@ -509,29 +626,40 @@ def check_routed(path, pending_path, report):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--floorplan", required=True, help="DEF written by the floorplan stage")
-    parser.add_argument("--placed", required=True, help="DEF written by the placement stage")
-    parser.add_argument("--flow", required=True, help="folder of the flow's Tcl scripts")
+    parser.add_argument("--placed", help="DEF written by the placement stage")
+    parser.add_argument("--flow", help="folder of the flow's Tcl scripts, with --placed")
     parser.add_argument("--routed", help="figures written by the route checks")
     parser.add_argument("--pending", default="signoff/pending", help="the open items of sign-off")
+    parser.add_argument("--lef", help="abstract LEF of the block, held to the M7 bands of the floorplan")
     args = parser.parse_args()
+    if not args.placed and not args.lef:
+        parser.error("give --placed or --lef")
+    if bool(args.placed) != bool(args.flow):
+        parser.error("--placed and --flow go together")
 
-    lef = Lef(sorted(glob.glob(os.path.join(KIT, "asap7sc7p5t_28_*_1x_220121a.lef"))) +
-              [os.path.join(KIT, m + ".lef") for m in ("fakeregfile_64x64", "fakeregfile_128x64", "fakeram7_64x256")])
     report = Report()
     floorplan = Def(args.floorplan)
-    placed = Def(args.placed)
-    core = check_utilization(floorplan, lef, report)
-    if core:
-        check_macros(placed, lef, core, report)
-    else:
-        report.result("macros", False, "not judged without the core of the floorplan")
-    check_pins(placed, report)
-    check_m7(placed, report)
-    check_layers(placed, args.flow, report)
-    check_scan(placed, report)
-    if args.routed:
-        check_routed(args.routed, args.pending, report)
-    print("layout check: %s (%s, %s)" % ("FAIL" if report.failed else "PASS", args.floorplan, args.placed))
+    checked = [args.floorplan]
+    if args.placed:
+        lef = Lef(sorted(glob.glob(os.path.join(KIT, "asap7sc7p5t_28_*_1x_220121a.lef"))) +
+                  [os.path.join(KIT, m + ".lef") for m in ("fakeregfile_64x64", "fakeregfile_128x64", "fakeram7_64x256")])
+        placed = Def(args.placed)
+        core = check_utilization(floorplan, lef, report)
+        if core:
+            check_macros(placed, lef, core, report)
+        else:
+            report.result("macros", False, "not judged without the core of the floorplan")
+        check_pins(placed, report)
+        check_m7(placed, report)
+        check_layers(placed, args.flow, report)
+        check_scan(placed, report)
+        if args.routed:
+            check_routed(args.routed, args.pending, report)
+        checked.append(args.placed)
+    if args.lef:
+        check_abstract(args.lef, floorplan, report)
+        checked.append(args.lef)
+    print("layout check: %s (%s)" % ("FAIL" if report.failed else "PASS", ", ".join(checked)))
     return 1 if report.failed else 0
 
 
