@@ -18,7 +18,7 @@ RTL_SOURCES = $(shell sed -e 's,//.*,,' -e 's,\#.*,,' $(FILE_LIST) 2>/dev/null |
 RTL_HEADERS = $(wildcard $(dir $(FILE_LIST))*.vh $(dir $(FILE_LIST))*.svh)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan power place report check early picture cts global_route route route_checks gds views views-check equiv layout_picture ci-flow clean FORCE
+.PHONY: signoff release all synth floorplan scan power place report check early picture cts global_route route route_checks gds views views-check equiv layout_picture ci-flow clean FORCE
 all: report check
 
 # Content stamps
@@ -225,6 +225,32 @@ ci-flow:
 		--routed $(B)/reports/route_checks.txt --pending signoff/pending
 	@$(MAKE) equiv || { grep -q '^equiv-rtl[[:space:]]' signoff/pending && \
 		echo "equivalence with the RTL is open, as signoff/pending lists under equiv-rtl"; }
+
+# Sign-off
+# Every stage to GDS and the hand-off views, the whole sign-off in a folder of
+# its own, then the project's own checks and equivalence. The sign-off reads
+# build/, so it runs with the default BUILD_DIR. Once the layout and views are
+# built, every check runs even when one before it fails, and the target fails
+# unless all of them pass.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_OUT ?= $(B)/signoff_full
+RELEASE_OUT ?= $(B)/signoff_release
+
+signoff:
+	$(MAKE) route route_checks gds views views-check
+	@mkdir -p $(LOGS)
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) > $(LOGS)/signoff.log 2>&1; \
+	tail -n 3 $(LOGS)/signoff.log; \
+	tail -n 1 $(LOGS)/signoff.log | grep -q '^SIGNOFF PASS' || { echo "sign-off: not passed, log in $(LOGS)/signoff.log"; status=1; }; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) equiv || status=1; \
+	if [ $$status -eq 0 ]; then echo "make signoff: PASS"; else echo "make signoff: FAIL"; fi; \
+	exit $$status
+
+# The release bars, on the database that make signoff built
+release:
+	signoff run signoff/$(DESIGN).toml --release -j $(SIGNOFF_JOBS) --out $(RELEASE_OUT)
 
 clean:
 	rm -rf $(B)
