@@ -12,11 +12,18 @@ module fakeregfile_128x64 (
 );
 
     reg [63:0] memory [0:127];
+    reg [63:0] scramble = 64'd0;
 
-    // A read that meets a write on one address returns the old word
+    // A read that meets a write on one address returns the old word.
+    // After an edge without a read the word is unknown, as in the kit's own
+    // Verilog model. A two-state simulator turns X into a constant, so a count
+    // is mixed in to give a new word at every such edge.
     always @(posedge rclk) begin
+        scramble <= scramble + 64'h9e37_79b9_7f4a_7c15;
         if (ren_in) begin
             rdata_out <= memory[raddr_in];
+        end else begin
+            rdata_out <= (scramble ^ (scramble >> 29)) ^ {64{1'bx}};
         end
     end
 
