@@ -36,9 +36,15 @@ CLOCK_SDC ?= constraints/func.sdc
 CLOCK_SKEW_LIMIT_PS ?= 30
 CLOCK_LATENCY_LIMIT_PS ?= 355
 
-# Layer latency, from a bench log, or else from a workload run of the bench
+# Layer latency, from a bench log, or else from the core-level bench, which repeats
+# every run of design.json and watches the macros. CORE_EDIT names a sed script that
+# is applied to a copy of the RTL first.
 BENCH_LOG ?=
-BENCH_FILES = -Irtl -f rtl/files.f tb/cells/ICGx2_ASAP7_75t_L.v $(MACRO_MODELS) tb/gateway_ldpc_tb.sv
+CORE_EDIT ?=
+CORE_DIR = $(CHECKS_DIR)/core
+CORE_RTL = $(if $(CORE_EDIT),$(CORE_DIR)/rtl,rtl)
+CORE_FILES = -I$(CORE_RTL) -f $(CORE_DIR)/files.f tb/cells/ICGx2_ASAP7_75t_L.v $(MACRO_MODELS) \
+	tb/gateway_ldpc_tb.sv tb/core/gateway_ldpc_core_tb.sv
 
 OWN_CHECKS = scan-shift reset-state vt-mix register-fanout clock-tree layer-latency floorplan-targets
 
@@ -109,15 +115,26 @@ clock-tree:
 		status=$$?; grep '^clock tree:' $(CHECKS_DIR)/clock_tree.log || tail -5 $(CHECKS_DIR)/clock_tree.log; exit $$status
 
 layer-latency:
-	@mkdir -p $(CHECKS_DIR)
+	@mkdir -p $(CORE_DIR)
 	@if [ -n "$(BENCH_LOG)" ]; then \
 		python3 checks/layer_latency.py $(BENCH_LOG); \
-	else \
-		$(call run_simulation,$(CHECK_THREADS),gateway_ldpc_tb,$(BENCH_FILES) +test=workload +period_ns=0.709) \
-			> $(CHECKS_DIR)/bench_workload.log 2>&1 \
-			|| { echo "layer latency: FAIL, simulator exit $$?, log in $(CHECKS_DIR)/bench_workload.log"; exit 1; }; \
-		python3 checks/layer_latency.py $(CHECKS_DIR)/bench_workload.log; \
-	fi
+		exit $$?; \
+	fi; \
+	if [ -n "$(CORE_EDIT)" ]; then \
+		rm -rf $(CORE_RTL) && cp -r rtl $(CORE_RTL) && sed -i -f $(CORE_EDIT) $(CORE_RTL)/*.v \
+			|| { echo "layer latency: FAIL, cannot apply $(CORE_EDIT)"; exit 1; }; \
+		echo "layer latency: RTL edited by $(CORE_EDIT)"; \
+	fi; \
+	sed 's#^rtl/#$(CORE_RTL)/#' rtl/files.f > $(CORE_DIR)/files.f; \
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(CORE_DIR)/runs.txt \
+		|| { echo "layer latency: FAIL, no bench runs in design.json"; exit 1; }; \
+	logs=""; run=0; \
+	while read -r plusargs; do \
+		run=$$((run + 1)); log=$(CORE_DIR)/run$$run.log; logs="$$logs $$log"; \
+		$(call run_simulation,$(CHECK_THREADS),gateway_ldpc_core_tb,$(CORE_FILES) $$plusargs +period_ns=0.709) < /dev/null > $$log 2>&1 \
+			|| echo "simulator exit $$? on $$plusargs" >> $$log; \
+	done < $(CORE_DIR)/runs.txt; \
+	python3 checks/layer_latency.py $$logs
 
 floorplan-targets:
 	@mkdir -p $(CHECKS_DIR)

@@ -16,7 +16,7 @@ The plan was reviewed against the requirements before design work started, by wo
      - With a delay line of one layer addressed by read slot, layer l+1 writes its Q into slot j a few cycles after layer l's last read, while layer l still fetches slot k for its write-back. Any write order other than the read order loses a Q, and a delayed layer-0 write-back loses them even in read order.
      - high
      - The delay line holds three layers of 20 slots, word ``(layer count mod 3) x 20 + read slot``, and the sequencer starts no layer whose slots are still being fetched.
-     - core-level bench assertion that no delay-line word is written again before it is read; every bench run uses the real orders
+     - core-level bench assertion that no delay-line word is written again before it is read, in every run of the bench (``make layer-latency``)
    * - R2
      - ``LANES`` between 33 and 63 still takes two cycles per circulant, because a circulant's 64 checks share one word. At 48 lanes a codeword takes about 4,050 cycles.
      - high
@@ -26,7 +26,7 @@ The plan was reviewed against the requirements before design work started, by wo
      - The 40-cycle layer latency was not visible at the ports, so a build with one more slip stage (41 cycles) passed every check.
      - medium
      - The sequencer records each codeword's largest layer latency, and the status reply returns it with the lane count. The bench prints it as a FIGURE, and a goal of 2,560 lane-cycles is locked.
-     - core-level bench, which measures the latency from the posterior strobes and compares it with the reply; the locked goal
+     - core-level bench, which measures every codeword's latency from the posterior strobes and compares it with each reply, in every run of the bench; the locked goal
    * - R4
      - The size bar of 1.5 times ``cells`` would admit a netlist far above the planned 80,000 cells.
      - medium
@@ -95,6 +95,6 @@ Weaknesses found later
 
 These were found by the mutant runs and by reasoning, and they stand as listed misses of the tests rather than faults of the design.
 
-- A mutant that keeps a two-port wrapper's output register loading in every cycle (``read_pending`` stuck at 1) changes nothing at the ports, because the project's macro model holds its read data between reads. A real macro whose output moves between reads would make that register matter, and no test of ours can see the difference.
-- The delay-line and latency rules are checked by the core-level bench on two vector sets only (``slip`` and ``workload``), not on every run.
+- A mutant that keeps a two-port wrapper's output register loading in every cycle (``read_pending`` stuck at 1, in ``u_check_state_1``) changes nothing at the ports. The models in ``macros/`` used to hold their read data between reads, which the kit does not promise. The kit's Liberty of fakeregfile_64x64 and fakeregfile_128x64 times ``rdata_out`` from every rising edge of ``rclk``, with no condition on ``ren_in``, and the kit's Verilog model of these cells (which has other pins) sets the read data to X in a cycle without a read. The project's models now do the same, with a word that changes at every such edge in a two-state simulator. Every bench run still passes, so the RTL relies on no held read data, and the mutant still survives (29 of 30 caught). It is equivalent at the ports: the lanes take a wrapper's read data only in the cycle after its read, when ``read_pending`` is 1 anyway, so the enable only saves power. With ``read_pending`` held at 1 in all three 128 x 64 wrappers, in all fourteen 64 x 64 wrappers or in both LLR banks, every bench run passed as well. No formal proof of that equivalence was run.
+- The delay-line and latency rules were checked by the core-level bench on two vector sets only. The core-level bench now runs the top-level bench inside itself, so every one of its 11 runs is also checked at the macros (``make layer-latency``, 21 s in the four-state simulator). Sign-off cannot run it, because its bench must not reach inside the engine and its mutant and gate runs flatten the engine, so these assertions catch no mutant there.
 - The equivalence proof of the routed netlist covers only power-ups in which every register copy of placement holds its original's value. Five copies of ``u_slip.u_belief_array.select_copy`` sit behind the slip clock gate and keep a different power-up value until the gate first opens (run 013).
