@@ -382,9 +382,9 @@ Clock
 
 ``clk`` enters on M5 near the middle of the south edge. It is timed at 709 ps in ``func``, with 25 ps of setup and 8 ps of hold uncertainty, and at 4.0 ns in ``shift``. Every register and macro uses its rising edge.
 
-The tree is built from the pin after placement, with its wires estimated on M5. Its targets at the slow corner are a skew of at most 30 ps between register clock pins and an insertion delay of at most 355 ps, half the period. The skew target keeps the tree's share of a stage's margin near the 25 ps of uncertainty, and the insertion target bounds the latency that the top must balance against. The SRAMs' clock pins are taken off the clock before the tree is built, so that the tree builder does not put them on a tree of their own, and afterwards each SRAM gets a BUFx8 beside its clock pins, fed from the net of the nearest leaf buffer. The SRAMs are thus clocked with the registers that read and write them.
+The tree is built from the pin after placement, with its wires estimated on M5. Its targets at the slow corner are a skew of at most 30 ps between register clock pins and an insertion delay of at most 355 ps, half the period. The skew target keeps the tree's share of a stage's margin near the 25 ps of uncertainty, and the insertion target bounds the latency that the top must balance against. The SRAMs' clock pins are taken off the clock before the tree is built, so that the tree builder does not put them on a tree of their own. Afterwards each SRAM gets a BUFx8 beside its clock pins. That buffer is fed through a tap buffer from a higher net of the tree, the first net up from the nearest leaf at which the SRAM's clock pins lead the mean register arrival by 60 ps at FF, or the net below the root where none does. The SRAM inputs ask for 50 ps of hold in their Liberty, and their registers launch at the mean register arrival, so without the lead every SRAM input needed one to five hold cells (run 015). The lead costs the write paths the same time, and they have over 300 ps of setup slack at SS, while the read paths gain it.
 
-In run 012 the tree gave an insertion delay of 287.6 to 303.9 ps (mean 292.0 ps) and a skew of 16.3 ps at the 26,706 register clock pins, at the slow corner before routing (``make clock-tree``).
+In run 018 the tree gave an insertion delay of 303.0 to 319.2 ps (mean 307.1 ps) and a skew of 16.1 ps at the 26,706 register clock pins, at the slow corner before routing (``make clock-tree``). The SRAM clock pins arrived 75.0 to 141.3 ps after the pin at FF, against a mean register arrival of 161.6 ps. Only the three posterior macros farthest from the root lead by less than 60 ps.
 
 Clock gates
 ~~~~~~~~~~~
@@ -434,6 +434,8 @@ Every register is a scan flop, 26,706 of them in run 012, and the SRAM macros an
 
 The chains are stitched by place after the first global placement (``flow/scan_stitch.tcl``). The flops are sorted west to east into 16 strips of equal count. Each chain runs north through the west half of its strip and back south through the east half, so that its head and tail both end near the south edge, where ``scan_in[i]`` and ``scan_out[i]`` stand in index order from west to east. In run 012 the chains held 1,669 or 1,670 flops.
 
+Once the clock tree is built, each chain is stitched again in clock-leaf order (``flow/scan_restitch.tcl``). A chain keeps its flops, its first flop and its last, and takes the flops between leaf net by leaf net, with the leaf nets in the order of their flops' mean place in the first stitch. Two flops on one leaf net see almost no skew, while a link across two clock gates sees about 16 ps at FF once the derates act on the clock paths that the two do not share, more than a direct ``QN`` to ``SI`` path covers (run 015). In run 018 the links across leaf nets fell from 13,355 to 1,755, and the chains' wire grew from 83.3 to 89.0 mm.
+
 The ``SDFH`` cell has only the ``QN`` output, so every flop of a chain passes on the inverse of what it holds. A value shifted in therefore leaves a chain inverted once per flop, unchanged from a chain of even length and inverted from one of odd length. In run 012, chains 7 and 15 had 1,670 flops and the other 14 chains, with 1,669, invert.
 
 Modes
@@ -470,7 +472,7 @@ die                                            263.52 x 131.76 um
 core                                           261.36 x 129.60 um = 33,872 um2, 480 rows
 =============================================  =================================================================
 
-The height steps by two rows, so the row count stays even. Utilization in run 012 was 62.22% at the floorplan (62.67% with taps), 70.83% after placement, which added register copies, port buffers and repair, and 73.86% after routing, with the clock tree and 11,540 hold buffers.
+The height steps by two rows, so the row count stays even. Utilization in run 012 was 62.22% at the floorplan (62.67% with taps) and 70.83% after placement, which added register copies, port buffers and repair. Run 018 gave the same figures up to placement and 72.16% after routing, with the clock tree and 2,348 hold buffers (73.86% in run 012, with 11,540).
 
 The outline is fixed from the RTL freeze on. Sign-off holds the die to it with a goal of at most 34,722 um2 on ``die_area_um2`` (263.52 x 131.76 um = 34,721.4 um2). The plan's estimate of 245 x 122 um rested on about 11,000 um2 of cells.
 
@@ -538,7 +540,7 @@ The static drop may be at most 3% of the supply on each rail. Sign-off takes eac
 Size
 ----
 
-The plan was about 80,000 placed cells. Run 012 synthesized 99,321 cells, placed 107,518 and routed 120,213, fill and taps aside.
+The plan was about 80,000 placed cells. Run 018 synthesized 99,321 cells, placed 107,518 and routed 110,726, fill and taps aside.
 
 ====================================================  =============  ==============================================================================
 part                                                  planned cells  synthesized
@@ -547,19 +549,19 @@ part                                                  planned cells  synthesized
 read and write shifters                               6,000          about 9,400 (4,700 each)
 slip node with belief registers                       30,000         about 43,000
 loader, sequencer, packer, syndrome, memory wrappers  11,000         about 22,600: packer about 10,000, sequencer about 3,000, the rest about 9,600
-buffers, clock tree and repair                        14,000         8,197 added in placement, 12,695 from the tree to routing, among them 11,540 hold buffers and 1,269 clock buffers (run 012)
-total                                                 about 80,000   99,321 synthesized, 107,518 placed, 120,213 routed (run 012)
+buffers, clock tree and repair                        14,000         8,197 added in placement, 3,208 from the tree to routing, among them 2,348 hold buffers, 1,269 tree buffers and 38 SRAM clock buffers (run 018)
+total                                                 about 80,000   99,321 synthesized, 107,518 placed, 110,726 routed (run 018)
 ====================================================  =============  ==============================================================================
 
 The unit figures are approximate counts from the synthesis of run 004, whose total was 98,993. The slip node is the largest miss. Its evidence sums, two marginalizers and the belief array with the copies needed for fanout came to about 43,000 cells, and that part does not depend on the lane count.
 
 ``LANES`` stays 64. The lane array and the shifters are the only parts that scale with it. At 32 lanes they would give back at most about 17,000 cells, which still leaves about 90,000 placed cells, while a codeword would take twice the cycles, 4,218 at the measured rate. Ninety-six engines would then carry about 66 Gb/s of payload instead of about 131 Gb/s. The plan's size is corrected to the measured count instead, and no function is cut or padded to reach a number.
 
-The SLVT share was 8.02% after placement and 8.40% after routing in run 012, against at most 32%. After the register copies, no register drove more than 32 sinks (``make register-fanout``).
+The SLVT share was 8.02% after placement in run 012 and 10.81% after routing in run 018, against at most 32%. After the register copies, no register drove more than 32 sinks (``make register-fanout``).
 
-Hold repair is the largest addition after placement. At the fast corner, with 8 ps of hold uncertainty and the 5% derate, it added 11,540 buffers, a tenth of the routed cells.
+Hold repair was the largest addition after placement. At the fast corner, with 8 ps of hold uncertainty and the 5% derate, it added 11,540 buffers in run 012, a tenth of the routed cells. The SRAM clock lead and the scan chains in clock-leaf order (see Clock and Scan) bring that to 2,348 in run 018 (run 017). Of these, 705 pad the 256 data inputs of the loader, whose budget allows a minimum outside delay of 0 from the mean clock arrival, and about 450 pad short paths into the slip node's registers, across the clock paths that the slip clock gate does not share with the free tree.
 
 RTL freeze
 ----------
 
-The RTL in ``rtl/`` and the macro models in ``macros/`` are frozen at commit 917d1bb, the last commit that changed them, which runs 011 and 012 took through routing and sign-off. From the freeze on, the RTL changes only for a reason that a report, a review finding or a failing test gives, and the run record that makes the change states it. The outline is frozen with the RTL (see Outline).
+The RTL in ``rtl/`` is frozen at commit 917d1bb, the last commit that changed it, which runs 011 and 012 took through routing and sign-off. The macro models in ``macros/`` are simulation models and no part of the netlist. They changed once after the freeze, at commit 08d2269, so that their read data is unknown after an edge without a read, as in the kit's own views (``doc/design_review.rst``). From the freeze on, the RTL changes only for a reason that a report, a review finding or a failing test gives, and the run record that makes the change states it. The outline is frozen with the RTL (see Outline).

@@ -13,3 +13,6 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 012-rebuild-and-signoff,4ce5990,signoff,20.4,0.0,6.8,15,0,17786.6,120213
 013-equivalence-through-synthesis,0504568 + working tree,route,20.4,0.0,6.8,15,0,17786.6,120213
 014-whole-signoff-pass,0504568,signoff,27.0,0.0,6.7,15,0,17786.6,120213
+015-hold-cells-by-class,3c60e26,hold classes of the run 012 layout,20.4,0.0,6.8,15,0,17786.6,120213
+016-timing-models-against-layout,c2e69b3,views of the run 012 layout,20.4,0.0,6.8,15,0,17786.6,120213
+017-hold-repair-at-its-cause,c0fa412,route,50.8,0.0,7.3,16,0,17209.3,110726

@@ -3,18 +3,18 @@ gateway_ldpc,bench_codeword_cycles,2109
 gateway_ldpc,bench_decode_latency_cycles,2113
 gateway_ldpc,bench_lanes,64
 gateway_ldpc,bench_layer_latency_cycles,39
-gateway_ldpc,cell_area_um2,17786.6
+gateway_ldpc,cell_area_um2,17209.3
 gateway_ldpc,codeword_lane_cycles,134976
 gateway_ldpc,core_area_um2,33872.3
 gateway_ldpc,decode_latency_lane_cycles,135232
 gateway_ldpc,die_area_um2,34721.4
 gateway_ldpc,excepted_endpoints,0
 gateway_ldpc,exceptions,2
-gateway_ldpc,hold_slack_ns,0.006664
+gateway_ldpc,hold_slack_ns,0.007118
 gateway_ldpc,layer_latency_lane_cycles,2496
 gateway_ldpc,period_ns,0.709
-gateway_ldpc,power_mw,257.357
-gateway_ldpc,setup_slack_ns,0.02697
+gateway_ldpc,power_mw,258.534
+gateway_ldpc,setup_slack_ns,0.053169
 gateway_ldpc,synth_cells,99302
 gateway_ldpc,timed_endpoints,110698
-gateway_ldpc,wire_length_um,879900
+gateway_ldpc,wire_length_um,895712
