@@ -68,10 +68,45 @@ The plan was reviewed against the requirements before design work started, by wo
      - The estimates are copied into the packer during the read-out, and the next read-out waits until the packer has sent them.
      - ``stalls`` runs, which hold the first status beat of a codeword for 2,600 cycles while the next codeword decodes to its end
 
+Review of the clock and scan change
+-----------------------------------
+
+Run 017 changed the clock plan: the SRAM clocks lead the registers, and the scan chains are stitched again in clock-leaf order after the tree. That change was reviewed in the same way, by working cases through the routed layout of the new flow. The SRAM paths held setup and hold at SS, TT and FF, and the restitch kept every chain's flops, ends, length and polarity. These faults were shown:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The specification said that only three posterior macros lead by less than 60 ps. On the routed layout six SRAMs do (43.0 to 56.0 ps at FF), and the search ends at the net below the root for 18 of the 19.
+     - low
+     - The specification and run 017 give the routed leads at each corner.
+     - run 017, from the routed layout
+   * - C2
+     - The clock tree stage measures the mean register arrival once, before the first tap. The taps on the root net then delay the registers to 169.2 ps at FF, so the leads in its log are 9 to 14 ps too large.
+     - low
+     - None in 1.0. The documents give the routed leads, and the log figures are named as measured before the taps. A later change of the stage can measure again after each tap.
+     - run 017
+   * - C3
+     - The specification and a comment in ``flow/cts.tcl`` said that the SRAM write paths keep over 300 ps of setup slack at SS. The lead grows at SS (82.0 to 144.9 ps), and the worst write setup is +214.9 ps there, with read hold tightest at SS (+35.9 ps), on the SRAMs' typical-only views.
+     - low
+     - The specification and run 017 give the figures and mark them as estimates. The comment in the script is left until the stage changes again, since the released layout was built with it.
+     - sign-off slack at SS, TT and FF
+   * - C4
+     - Both modes hold ``scan_en`` by case analysis, so the handover between shift and capture is not timed. With the shift budget's minimum delay of 0, ``scan_en`` falling just after the last shift edge fails hold at ``u_slip.llr_pipe[571]`` by 60.9 ps at SS (39.8 ps at FF). Run 012 had the same miss.
+     - medium
+     - The test procedure changes ``scan_en`` only while the clock is stopped (``doc/integration.rst``, Scan, and ``doc/interface.rst``).
+     - not timed; a listed limit of the hand-off
+
 Checks that need a layout
 -------------------------
 
-Three rules of the plan can only be judged on a layout. The landing checks (``make ci``) judge each of them on the routed database that the flow builds at full size, and run 012 is the latest such run.
+Three rules of the plan can only be judged on a layout. The landing checks (``make ci``) judge each of them on the routed database that the flow builds at full size, and run 018 is the latest such run.
 
 .. list-table::
    :header-rows: 1

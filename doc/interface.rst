@@ -97,3 +97,5 @@ Timing at the ports
 -------------------
 
 The budgets in the ``func`` mode count from the mean clock arrival at the port registers: input delay 285 ps on ``in_valid``, ``in_type``, ``in_data`` and ``rst_n``, output delay 320 ps on ``out_valid``, ``out_type``, ``out_last`` and ``out_data``, and 355 ps on ``in_ready`` (output) and ``out_ready`` (input). In the ``shift`` mode (4.0 ns) every port has 1.6 ns outside. Every port is driven or loaded as a BUFx2 cell with 10 fF.
+
+``scan_en`` must change only while ``clk`` is stopped. Both modes hold it constant, so its paths to the scan flops and clock gates are not timed, and a fall just after the last shift edge would miss hold at some flops by up to 61 ps at SS.

@@ -382,9 +382,9 @@ Clock
 
 ``clk`` enters on M5 near the middle of the south edge. It is timed at 709 ps in ``func``, with 25 ps of setup and 8 ps of hold uncertainty, and at 4.0 ns in ``shift``. Every register and macro uses its rising edge.
 
-The tree is built from the pin after placement, with its wires estimated on M5. Its targets at the slow corner are a skew of at most 30 ps between register clock pins and an insertion delay of at most 355 ps, half the period. The skew target keeps the tree's share of a stage's margin near the 25 ps of uncertainty, and the insertion target bounds the latency that the top must balance against. The SRAMs' clock pins are taken off the clock before the tree is built, so that the tree builder does not put them on a tree of their own. Afterwards each SRAM gets a BUFx8 beside its clock pins. That buffer is fed through a tap buffer from a higher net of the tree, the first net up from the nearest leaf at which the SRAM's clock pins lead the mean register arrival by 60 ps at FF, or the net below the root where none does. The SRAM inputs ask for 50 ps of hold in their Liberty, and their registers launch at the mean register arrival, so without the lead every SRAM input needed one to five hold cells (run 015). The lead costs the write paths the same time, and they have over 300 ps of setup slack at SS, while the read paths gain it.
+The tree is built from the pin after placement, with its wires estimated on M5. Its targets at the slow corner are a skew of at most 30 ps between register clock pins and an insertion delay of at most 355 ps, half the period. The skew target keeps the tree's share of a stage's margin near the 25 ps of uncertainty, and the insertion target bounds the latency that the top must balance against. The SRAMs' clock pins are taken off the clock before the tree is built, so that the tree builder does not put them on a tree of their own. Afterwards each SRAM gets a BUFx8 beside its clock pins. That buffer is fed through a tap buffer from a higher net of the tree, the first net up from the nearest leaf at which the SRAM's clock pins lead the mean register arrival by 60 ps at FF, or the net below the root where none does. The SRAM inputs ask for 50 ps of hold in their Liberty, and their registers launch at the mean register arrival, so without the lead every SRAM input needed one to five hold cells (run 015). The lead costs the write paths the same time and gives it to the read paths. It is set at FF and grows at the slower corners, because the tree's delay scales with the corner.
 
-In run 018 the tree gave an insertion delay of 303.0 to 319.2 ps (mean 307.1 ps) and a skew of 16.1 ps at the 26,706 register clock pins, at the slow corner before routing (``make clock-tree``). The SRAM clock pins arrived 75.0 to 141.3 ps after the pin at FF, against a mean register arrival of 161.6 ps. Only the three posterior macros farthest from the root lead by less than 60 ps.
+In run 018 the tree gave an insertion delay of 303.0 to 319.2 ps (mean 307.1 ps) and a skew of 16.1 ps at the 26,706 register clock pins, at the slow corner before routing (``make clock-tree``). For 18 of the 19 SRAMs the search ends at the net below the root, whose tap buffers stand beside the root buffer. On the routed layout the SRAM clock pins lead the mean register arrival by 43.0 to 89.6 ps at FF, 56.6 to 109.6 ps at TT and 82.0 to 144.9 ps at SS, and six SRAMs (posterior 0, 4, 5 and 6, LLR bank 1 and the slip beliefs) lead by less than 60 ps at FF. The flow measures the mean register arrival once, before the first tap, and the taps on the root net then delay the registers by a few ps, so the leads that its log prints are 9 to 14 ps larger than the routed ones. The worst SRAM paths on the routed layout are write setup +214.9 ps at SS and write hold +24.5 ps at FF, read setup +352.7 ps at SS and read hold +35.9 ps at SS. They rest on the SRAMs' typical-only views and are estimates.
 
 Clock gates
 ~~~~~~~~~~~

@@ -13,8 +13,9 @@ database of run 012, which is unchanged.
   hold. Each SRAM buffer is now fed through a tap buffer from the first net
   up the tree at which the clock pins lead the mean register arrival by
   60 ps at FF. The SRAM inputs had about 320 to 430 ps of setup slack at SS
-  (placement estimates on the run 012 database), and
-  the read paths gain what the write paths lose.
+  (placement estimates on the run 012 database, and estimates, since the
+  SRAM views are typical only), and the read paths gain what the write paths
+  lose.
 - Scan chains in clock-leaf order. Placement stitches by location, so 5,844
   links crossed from one clock gate to another, and 4,486 of them needed
   hold cells (6,424 cells), because the 5% derates act on the clock paths
@@ -78,7 +79,10 @@ rise stays within the 355 ps target, and the top balances against the latency
 that the views give.
 
 SRAM clock pins at FF, from the flow's log (placement estimates), against a
-mean register arrival of 161.6 ps:
+mean register arrival of 161.6 ps. That mean was measured before the first
+tap. By the end of the stage the taps on the root net had delayed the
+registers to 169.2 ps, and the SRAMs by 1.5 to 6.7 ps, so the leads below
+are 9 to 14 ps larger than the stage leaves them:
 
 ==========================  ===============  ================
 SRAMs                       beside the leaf  with the tap
@@ -90,9 +94,14 @@ LLR banks, 2                171.5, 176.9     91.5, 112.4
 slip beliefs, 1             180.3            113.9
 ==========================  ===============  ================
 
-Posterior macros 4 to 6 are farthest from the root, and the net below the
-root, where their search ends, gets them only 20 to 42 ps ahead. They and the
-LLR banks keep 109 hold cells between them.
+For 18 of the 19 SRAMs the search ended at the net below the root. Posterior
+macros 4 to 6 are farthest from it, and their taps get them only 20 to 42 ps
+ahead in the log. On the routed layout six SRAMs lead by less than 60 ps at FF
+(43.0 to 56.0 ps), and the SRAMs keep 109 hold cells between them. The lead
+grows at the slower corners (82.0 to 144.9 ps at SS), so the worst write
+setup is +214.9 ps at SS, and the read hold is tightest at SS (+35.9 ps),
+because the SRAMs' typical-only clock-to-output does not scale with the
+corner. These SRAM figures are estimates.
 
 What is left
 ------------
