@@ -3,25 +3,27 @@ Gateway-LDPC integration notes
 
 Gateway-LDPC is one LDPC decoder engine of the 100G coherent access DSP, delivered as a flat hard macro in ASAP7 that runs at 1.41 GHz. The DSP places 96 copies in its engine array after the demapper. Each copy takes channel LLRs on its west edge, returns decoded bits on its east edge and has its test pins on the south edge. These notes are for the owner of the DSP's top level. The behaviour at the ports is specified in ``doc/interface.rst``, and the design, floorplan and clocking in ``doc/specification.rst``.
 
-The figures below come from run 012, the routed layout of commit 4ce5990, and its whole sign-off. The RTL is frozen at commit 917d1bb.
+The layout figures below come from run 018, in which ``make signoff`` built commit 3d30c1f from a fresh clone, and the sign-off figures from the whole sign-off of that run. The RTL is frozen at commit 917d1bb.
 
 Hand-off
 --------
 
-``make views`` writes the views from the final routed database, each Liberty and SPEF corner in a session of its own:
+``make views`` writes every view from the final routed database, the one that ``make signoff`` signs off, in one build. Each Liberty and SPEF corner is written in a session of its own:
 
-=============  ===================================================  =====================================================================
+=============  ===================================================  =========================================================================
 view           file                                                 content
-=============  ===================================================  =====================================================================
-layout         ``build/final/gateway_ldpc.gds``                     the engine with the kit's cells merged
-abstract       ``build/views/gateway_ldpc.lef``                     outline, pins, power pins and obstructions
+=============  ===================================================  =========================================================================
+layout         ``build/views/gateway_ldpc.gds``                     the engine with the kit's cells merged
+abstract       ``build/views/gateway_ldpc.lef``                     outline, pins, power pins and obstructions, with the M7 bands left open
 netlist        ``build/views/gateway_ldpc.v``                       routed Verilog netlist with the scan chains, without taps and fill
-constraints    ``constraints/func.sdc``, ``constraints/shift.sdc``  the engine's two modes
+constraints    ``build/views/func.sdc``, ``build/views/shift.sdc``  the engine's two modes, with the port budgets as plain numbers
 timing models  ``build/views/gateway_ldpc_{ss,tt,ff}.lib``          Liberty at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
 parasitics     ``build/views/gateway_ldpc_{ss,tt,ff}.spef``         extracted wires, one file per corner
-=============  ===================================================  =====================================================================
+=============  ===================================================  =========================================================================
 
 The specification, the interface and the Python model in ``model/`` go with them. The model is the bit-exact reference for the engine's output. The kit provides no layout for its three SRAM macros, so their cells stay empty in the GDS, placed under their own names.
+
+To build the views from a clean checkout, run ``make signoff``, which builds every stage, the GDS and the views, checks the views (``make views-check``) and then signs the layout off. ``make views views-check`` alone builds and checks them without the sign-off. Every stage is rebuilt when the content of its inputs changes, so the views and the signed-off database always come from the same build.
 
 Outline and pins
 ----------------
@@ -46,12 +48,27 @@ The engine's signals use M1 to M7, and M8 and M9 carry its supply mesh. A third 
 
 The bands are not symmetric about the engine's middle. A copy placed in MY would have them in other places, so the array should place every copy in R0, or the buses must follow each orientation's bands.
 
+The abstract LEF obstructs only the engine's own shapes on M7, and ``make views-check`` holds it to the bands: in run 018 none of its 4,515 M7 shapes lies inside a band. The layout check of every landing holds the routed layout's own wires out of the bands too.
+
 Power
 -----
 
-VDD and VSS reach the engine only through its M9 pins, vertical stripes of 1.6 um with one VDD and one VSS stripe every 12.288 um, and the top's grid should join every stripe, since the engine's drop is measured with all of them as sources. Inside, M8 straps every 5.4 um, M5 straps every 6.144 um and the M1 and M2 rails carry the supply to the cells and macros.
+VDD and VSS reach the engine only through its M9 pins, vertical stripes of 1.6 um with one VDD and one VSS stripe every 12.288 um. The top's grid should join every stripe from above, since the engine's drop is measured with all of them as sources. Inside, M8 straps every 5.4 um, M5 straps every 6.144 um and the M1 and M2 rails carry the supply to the cells and macros.
 
-The engine is designed to a static drop of 3% on each rail, which sign-off measures from the M9 pins taken as ideal sources, with each two-port SRAM macro at 1.5 mW and each single-port macro at 2.5 mW (30.5 mW for the 19 macros) and the cells' power from the workload run. In the DSP, the drop across the top's grid up to those pins adds to the engine's own. The DSP's limit must therefore be divided between the levels, and the engine's 3% is its part, not the whole. The engine's own drop is 2.19% (15.3 mV), and its power at TT with the workload's activity is 257.4 mW (run 014).
+The engine is designed to a static drop of 3% on each rail, which sign-off measures from the M9 pins taken as ideal sources, with the cells' power from the workload run. In the DSP, the drop across the top's grid up to those pins adds to the engine's own. The DSP's limit must therefore be divided between the levels, and the engine's 3% is its part, not the whole. The engine's own drop is 2.20% (15.4 mV) in run 018.
+
+Sign-off's power figure is taken at TT on the routed netlist with its extracted wires, from a simulation of the workload (codewords back to back, slip on) at the 709 ps period. Its parts rest on different models:
+
+=========================================  ==========  ==========  ==========================================================================================
+part                                       one engine  96 engines  basis
+=========================================  ==========  ==========  ==========================================================================================
+standard cells, clock tree included        87.7 mW     8.42 W      the kit's Liberty at TT with the workload's activity
+SRAM macros, their Liberty                 140.3 mW    13.47 W     the kit's typical-only SRAM views, so an estimate
+SRAM macros, the specification's addition  30.5 mW     2.93 W      1.5 mW per two-port and 2.5 mW per single-port macro, which sign-off adds to each instance
+all                                        258.5 mW    24.8 W      sign-off's ``power_mw``, run 018
+=========================================  ==========  ==========  ==========================================================================================
+
+The engine's total is therefore an estimate. Most of it rests on the kit's SRAM views, which are typical-only abstracts and not characterized memories. Leakage is 2.7 mW of it at TT, and about seven times that at SS. The static drop above is computed from the same instance powers.
 
 Clock
 -----
@@ -65,19 +82,51 @@ mode         period    use
 ``shift``    4.0 ns    scan shift
 ===========  ========  ==========================================================
 
-The engine's constraints carry 25 ps of setup and 8 ps of hold uncertainty, which must cover the clock's jitter at the pin. The engine builds its own clock tree from the pin, and the timing models include its insertion delay. The port budgets below count from the mean clock arrival at the engine's port registers, so the top's registers that exchange data with the engine must be balanced against that arrival as the Liberty views give it. At SS the clock reaches the engine's registers 287.6 to 303.9 ps after the pin (mean 292.0 ps), measured on the clock-tree database before routing.
+The engine's constraints carry 25 ps of setup and 8 ps of hold uncertainty, which must cover the clock's jitter at the pin. The engine builds its own clock tree from the pin, and the timing models include its insertion delay. The mean clock arrival at the engine's registers, with the extracted wires of run 018 and a BUFx2 driving the pin, is:
+
+======  ================
+corner  insertion delay
+======  ================
+SS      282.8 ps
+TT      209.6 ps
+FF      168.2 ps
+======  ================
+
+The port budgets below count from that mean arrival, so the top's registers that exchange data with the engine must be balanced against it, as the Liberty views give it. The SRAMs are clocked ahead of the registers, by 43 to 90 ps at FF and 82 to 145 ps at SS, to meet their hold. That is internal and shows in no port arc.
 
 Reset
 -----
 
-``rst_n`` is active low and synchronous to ``clk``. The engine has no synchronizer, so the top must deliver ``rst_n`` synchronized to ``clk`` and within the input budget of 285 ps. One edge with ``rst_n`` low resets the whole engine, and the clock must keep running, since the reset passes a tree of three registers before it reaches the units. ``in_ready`` and ``out_valid`` fall at the first low edge and no transfer happens while any part of the engine is in reset. ``in_ready`` rises exactly 4 cycles after the first edge with ``rst_n`` high, as the interface specifies.
+``rst_n`` is active low and synchronous to ``clk``. The engine has no synchronizer, so the top must deliver ``rst_n`` synchronized to ``clk`` and within the input budget of 285 ps. One edge with ``rst_n`` low is the minimum width, and it resets the whole engine. The clock must keep running, because the reset passes a tree of three registers before it reaches the units.
 
-A copy can be reset alone, in the middle of traffic. Everything in flight in it is lost, and the sender must start again with a codeword's first beat (type 3), as the interface describes.
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - during reset
+     - after reset
+   * - ``in_ready``
+     - 0 from the first edge with ``rst_n`` low
+     - 1 exactly 4 cycles after the first edge with ``rst_n`` high
+   * - ``out_valid``
+     - 0 from the first edge with ``rst_n`` low
+     - 0 until a codeword is decoded or a status request is answered
+   * - ``out_type``, ``out_last``, ``out_data``
+     - not valid
+     - valid with ``out_valid``
+   * - ``in_valid``, ``in_type``, ``in_data``
+     - ignored, and a beat at the first low edge is lost
+     - taken from the cycle in which ``in_ready`` rises
+   * - ``out_ready``
+     - ignored
+     - as in operation
+
+No transfer happens while any part of the engine is in reset. A copy can be reset alone, in the middle of traffic. Everything in flight in it is lost, the configuration returns to its default, and the sender must start again with a codeword's first beat (type 3), as the interface describes.
 
 Port budgets
 ------------
 
-The budgets are the delay outside the engine, from the mean clock arrival at its port registers. Every input is taken as driven by a BUFx2_ASAP7_75t_L cell and every output as loaded with 10 fF. The minimum outside delay is 0 on every port.
+The budgets are the delay outside the engine, from the mean clock arrival at its registers. Every input is taken as driven by a BUFx2_ASAP7_75t_L cell and every output as loaded with 10 fF. The minimum outside delay is 0 on every port.
 
 =====================================================================  =========  =================  ==================
 ports                                                                  direction  ``func``, outside  ``shift``, outside
@@ -89,12 +138,14 @@ ports                                                                  direction
 ``scan_en``                                                            in         held at 0          held at 1
 =====================================================================  =========  =================  ==================
 
-``in_ready`` is driven by a register and ``out_ready`` goes only to registers. ``out_data`` passes a multiplexer after its registers. The SDC files compute the budgets from the mean clock arrival with a helper that they source from the sign-off installation (``/opt/signoff/sdc.tcl``), so the top's flow needs that file at the same path to read them.
+``in_ready`` is driven by a register and ``out_ready`` goes only to registers. ``out_data`` passes a multiplexer after its registers.
+
+The handed-over SDC files stand alone. They give the clock, the derates, the case setting of ``scan_en``, the driving cell and load, and every port delay as a number relative to the clock at the pin: the budget plus the clock arrival at one register near the mean at SS, early or late as each check takes it. A comment in each file names that register, its arrivals and the mean latency of each corner. The numbers are for SS. At TT or FF every delay moves by the change in latency from SS, 73.2 ps and 114.6 ps earlier. Output delays also carry the timer's clock reconvergence credit against that register, so a few scan outputs have numbers of their own. ``make views-check`` reads them on the final database at SS and holds every port's setup and hold slack to the project's own constraints within 3 ps. The project's own ``constraints/`` compute the same budgets with a helper of the sign-off installation, and they are not handed over.
 
 Scan
 ----
 
-Every register of the engine is a scan flop, 26,706 of them, in 16 chains of 1,669 or 1,670 flops. The SRAM macros and the nine clock gates are not scanned. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and its order is that of the routed netlist, since the chains are stitched in the layout.
+Every register of the engine is a scan flop, 26,706 of them, in 16 chains of 1,669 or 1,670 flops. The SRAM macros and the nine clock gates are not scanned. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and its order is that of the routed netlist. The chains are stitched by place after placement and again in clock-leaf order after the clock tree.
 
 To shift, the tester or the top's test controller:
 
@@ -111,13 +162,25 @@ Both SDC files hold ``scan_en`` by case analysis, so neither mode times the path
 Timing models and simulation
 ----------------------------
 
-The Liberty views are written from the engine's own final database with its extracted parasitics, one corner per session. With several corners loaded in one session, every view would get the slow clock-to-output. The views are also written from constraints without the driving cell at the clock port, since the top gives its own.
+The Liberty views are written from the engine's own final database with its extracted parasitics, one corner per session. With several corners loaded in one session, every view would get the slow clock-to-output. The views are also written from constraints without the driving cell at the clock port, since the top gives its own. ``make views-check`` reads each corner's model as a cell of a small top with the handed-over SDC's budgets and holds the setup and hold at every input and the clock-to-output at every output to the engine's own timing on its extracted layout, within 3 ps. In run 018 every arc was there and the largest difference was 1.4 ps (hold at ``in_type[1]``, FF).
+
+The model's delay arcs carry no derate, while its setup and hold arcs already hold the engine's own derates. The top must therefore derate the engine's instance like any other cell.
 
 The three SRAM macros have only a typical Liberty view, which the engine's timing uses at every corner with a derate of 10% either way on their cell delays. Every figure that rests on that view is an estimate: the slack of the engine's internal paths to and from the macros at SS and FF, and the macros' power. The port arcs in the engine's Liberty views do not pass through a macro, because every macro sits behind registered wrappers.
 
-To simulate the engine in the DSP's RTL, use ``rtl/files.f`` with the project's behavioral models of the SRAM macros in ``macros/`` and a model of the kit's clock gate (``tb/cells/ICGx2_ASAP7_75t_L.v``). The kit's own Verilog models of the macros have other pins, or none at all.
+To simulate the engine in the DSP's RTL, use ``rtl/files.f`` with the project's behavioral models of the SRAM macros in ``macros/`` and a model of the kit's clock gate (``tb/cells/ICGx2_ASAP7_75t_L.v``). The kit's own Verilog models of the macros have other pins, or none at all. The project's models give unknown read data after any edge without a read, as the kit's views allow.
 
-Checked and not checked
-------------------------
+Cells and throughput
+--------------------
 
-The abstract LEF of run 012 obstructs only the engine's own shapes on M7, 5,082 of them, and none lies inside the 43 open bands. A one-off count from the LEF and the layout's blockages showed that, and the landing checks do not repeat it on the LEF. The landing checks do hold the routed layout's own wires out of the bands. The views have not been read by a top-level flow, and the scan-enable tree's delay is not reported.
+The routed engine has 110,726 cells besides taps and fill. SLVT cells are 10.81% of them (the limit is 32%, for the leakage of 96 engines), the rest LVT. No register drives more than 32 sinks.
+
+The engine takes a codeword every 2,109 cycles at 64 lanes, 1.495 us at 709 ps. That is 1.37 Gb/s of payload (2,048 information bits a codeword) for one engine and 131.5 Gb/s for 96 engines. The last input beat of a codeword is followed by its first output beat after 2,113 cycles (run 018's bench).
+
+Known limits
+------------
+
+- Slip recovery. The slip node recovers codewords in which a few columns slip. With transient slips of one to three columns it still lost 11.8% of 2,000 codewords at 15 dB and 20.6% at 17 dB, mostly from half turns (run M02), and it cannot recover a codeword in which most columns are slipped (run M01).
+- Equivalence. The routed netlist is proved equal to the RTL only from power-ups in which every register copy of placement holds its original's value. Five copies behind the slip clock gate can keep a different power-up value until the gate first opens, and such power-ups are outside the proof.
+- DRC. Sign-off's DRC deck judged 76 of 378 of the die's 10 um windows in run 018. The windows outside that draw were not judged.
+- The views have not been read by a top-level flow, and the scan-enable tree's delay is not reported.

@@ -535,7 +535,7 @@ M9           vertical straps of 1.6 um, 2.4 um apart, one pair every 12.288 um; 
 
 Every via stack from M5 to M8 leaves metal on M7, so each M5 pair stands in the middle of a free stretch between two M7 bands, and the M5 pitch is the band period. Each macro's M4 supply bars join the M5 straps that cross it. Run 002 shows why the straps are wide and the M8 pitch short: with 0.12 um straps and M8 every 10.8 um, a macro's supply pins met one narrow strap, which carried the current up to 5.4 um to the next M8 strap. The M5 to M8 via stacks have at most six rows of cuts, so that their landing on M6 stays within the 0.64 um that M6 may be tall (run 009).
 
-The static drop may be at most 3% of the supply on each rail. Sign-off takes each two-port macro at 1.5 mW and each single-port macro at 2.5 mW, as if all were active: 17 x 1.5 + 2 x 2.5 = 30.5 mW for the 19 macros, with the cells' power from the workload run. Run 002 estimated 5.6% on VDD and 6.6% on VSS for the placed layout, at the timer's default activity and about 7 mW per macro, five times the sign-off figure. On the routed layout with 0.312 um M5 straps and M9 every 24.576 um, sign-off measured 3.18% on VDD and 3.17% on VSS at the delay-line macros of the south row (run 009). With the straps and pitch of the table, the drop is 2.19% (15.3 mV) in the whole sign-off of run 014.
+The static drop may be at most 3% of the supply on each rail. Sign-off takes each two-port macro at 1.5 mW and each single-port macro at 2.5 mW, as if all were active: 17 x 1.5 + 2 x 2.5 = 30.5 mW for the 19 macros, with the cells' power from the workload run. Run 002 estimated 5.6% on VDD and 6.6% on VSS for the placed layout, at the timer's default activity and about 7 mW per macro, five times the sign-off figure. On the routed layout with 0.312 um M5 straps and M9 every 24.576 um, sign-off measured 3.18% on VDD and 3.17% on VSS at the delay-line macros of the south row (run 009). With the straps and pitch of the table, the drop was 2.19% (15.3 mV) in the whole sign-off of run 014 and 2.20% (15.4 mV) in that of run 018.
 
 Size
 ----

@@ -2,69 +2,80 @@
 
 Gateway-LDPC is a layered LDPC decoder engine for the 100G coherent access DSP, which places 96 of them after its demapper. It decodes a rate-0.8 quasi-cyclic code of 2,560 bits by offset min-sum in exactly 12 iterations, and it follows 90-degree phase slips of the 16QAM constellation with a four-state slip belief per column. The engine is one flat hard macro in ASAP7 at 1.41 GHz (709 ps), with 64 check-node lanes and 19 SRAM macros.
 
+The layout and views of commit 3d30c1f are signed off: `make signoff` from a fresh clone ended in SIGNOFF PASS, with the project's own checks and equivalence passing (run 018). The release run of 1.0 has not landed yet, so this is not Release 1.0.
+
 ![Routed engine](doc/figures/layout.png)
 
-The picture shows the routed engine of run 012: the two LLR macros on the west edge, the posterior and slip-belief macros along the north edge, and the delay-line and check-state macros along the south edge, each row in facing pairs around its pin channels.
+The picture shows the routed engine of run 018: the two LLR macros on the west edge, the posterior and slip-belief macros along the north edge, and the delay-line and check-state macros along the south edge, each row in facing pairs around its pin channels.
 
 ## Targets and results
 
-The engine is one level with no hardened blocks inside, so its flat timing is the level's own timing. All layout figures come from run 012, which built commit 4ce5990 from an empty folder (`runs/012-rebuild-and-signoff.rst`). Later commits did not change the layout, and the landing test rebuilt it at the head with the same figures. Sign-off figures come from run 014, the whole `signoff run signoff/gateway_ldpc.toml` on that layout with the configuration of commit 0504568 (`runs/014-whole-signoff-pass.rst`), and bench figures from its bench check. The RTL is that of commit 917d1bb, at which it is frozen.
+The engine is one level with no hardened blocks inside, so its flat timing is the level's own timing. Layout figures come from run 018, in which `make signoff` built commit 3d30c1f from a fresh clone with an empty build folder (`runs/018-make-signoff-from-a-clean-checkout.rst`). Sign-off figures come from the whole sign-off of that run, and bench figures from its bench check. The RTL is that of commit 917d1bb, at which it is frozen.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C | 709 ps, 25 ps uncertainty, 5% OCV | +27.0 ps worst slack | sign-off slack, run 014 |
-| hold at FF | 8 ps uncertainty | +6.7 ps worst slack, both modes | sign-off slack, run 014 |
-| scan shift at SS | 4.0 ns | +2,048 ps worst setup slack | sign-off slack, run 014 |
-| codeword rate, 64 lanes | 2,450 cycles | 2,109 cycles | sign-off bench, run 014 |
-| last input beat to first output beat | 2,500 cycles | 2,113 cycles | sign-off bench, run 014 |
-| layer latency, slip update included | 40 cycles | 39 cycles | status read-back and core-level bench |
+| setup at SS, 0.63 V, 100 C | 709 ps, 25 ps uncertainty, 5% OCV | +53.2 ps worst slack | sign-off slack, run 018 |
+| hold at FF | 8 ps uncertainty | +7.1 ps worst slack, both modes | sign-off slack, run 018 |
+| scan shift at SS | 4.0 ns | +2,051 ps worst setup slack | sign-off slack, run 018 |
+| codeword rate, 64 lanes | 2,450 cycles | 2,109 cycles | sign-off bench, run 018 |
+| last input beat to first output beat | 2,500 cycles | 2,113 cycles | sign-off bench, run 018 |
+| layer latency, slip update included | 40 cycles | 39 cycles | `make layer-latency` on all 11 bench runs, run 018 |
 | lanes | 32 to 64 | 64 | status read-back |
-| static IR drop | 3% per rail | 2.19% (15.3 mV) | sign-off ir, run 014 |
-| power, workload activity at TT | none | 257.4 mW | sign-off power, run 014 |
-| clock at the registers | sign-off's slew and skew limits | 19.7 ps skew, 25.3 ps slew, 266.4 ps latency | sign-off clocks, run 014 |
-| outline | 2:1, 62% starting utilization | 263.52 x 131.76 um (34,721 um2), 62.22% | run 012; sign-off goal die_area_um2 at most 34,722, run 014 |
-| cells | about 80,000 planned | 99,321 synthesized, 107,518 placed, 120,213 routed | run 012 |
-| SLVT share | at most 32% of cells | 8.40% | `make vt-mix`, run 012 |
-| register fanout | at most 32 sinks | 32 | `make register-fanout`, run 012 |
-| clock tree at SS, before routing | skew 30 ps, insertion 355 ps | 16.3 ps, 287.6 to 303.9 ps | `make clock-tree`, run 012 |
-| scan | 16 chains | 16 chains of 1,669 to 1,670 flops, all shifted | `make scan-shift`, run 012 |
-| M7 reservation | a third of the tracks | 33.4%, no wire of the engine in the bands | `scripts/check_layout.py`, run 012 |
+| static IR drop | 3% per rail | 2.20% (15.4 mV) | sign-off ir, run 018 |
+| power, workload activity at TT | none | 258.5 mW, an estimate (below) | sign-off power, run 018 |
+| clock at the registers | sign-off's slew and skew limits | 18.2 ps skew, 24.8 ps slew, 282.0 ps latency | sign-off clocks, run 018 |
+| outline | 2:1, 62% starting utilization; die area at most 34,722 um2 | 263.52 x 131.76 um (34,721 um2), 62.22% | sign-off goals, run 018 |
+| cells | about 80,000 planned | 99,321 synthesized, 107,518 placed, 110,726 routed | run 018 |
+| SLVT share | at most 32% of cells | 10.81% | `make vt-mix`, run 018 |
+| register fanout | at most 32 sinks | 32 | `make register-fanout`, run 018 |
+| clock tree at SS, before routing | skew 30 ps, insertion 355 ps | 16.1 ps, 303.0 to 319.2 ps | `make clock-tree`, run 018 |
+| scan | 16 chains | 16 chains of 1,669 to 1,670 flops, all shifted | `make scan-shift`, run 018 |
+| M7 reservation | a third of the tracks | 33.4%, no wire and no abstract shape of the engine in the bands | `scripts/check_layout.py`, `make views-check`, run 018 |
+
+Power is sign-off's figure at TT on the routed netlist with the workload's activity. Of 258.5 mW, 140.3 mW rest on the kit's typical-only SRAM views and 30.5 mW are the specification's addition of 1.5 mW per two-port and 2.5 mW per single-port macro, so the figure is an estimate. The standard cells take 87.7 mW. For the 96 engines of the DSP that is 24.8 W on the same basis. `doc/integration.rst` gives the breakdown.
 
 ## Status
 
-The design is signed off: run 014 ended in SIGNOFF PASS, with nothing on the pending list (`signoff/pending` is empty). The DRC deck of sign-off judges 76 of the die's 378 windows, and a second draw of 76 windows passed too, and the SRAMs have typical timing views only, so paths through them are estimates at SS and FF.
+The design is signed off: the whole sign-off of run 018 ended in SIGNOFF PASS, with nothing on the pending list (`signoff/pending` is empty), and the project's own checks and equivalence passed on the same build. The DRC deck of sign-off judges 76 of the die's 378 windows, and the SRAMs have typical timing views only, so paths through them and their power are estimates.
 
 Closed:
 - specification, interface and the plan review with its test for every finding (`doc/`)
 - the bit-exact Python model, the matrix with its rank and cycle checks, and the generated ROMs and vectors (`model/`, `tests/cases/`)
-- the RTL at full size, frozen at commit 917d1bb (`rtl/`, `macros/`), and the top-level testbench with its core-level bench (`tb/`)
+- the RTL at full size, frozen at commit 917d1bb (`rtl/`), the SRAM models (`macros/`), and the top-level testbench with its core-level bench, whose layer-latency and delay-line assertions run on every bench run (`tb/`)
 - mutants (29 of 30 caught, and every mutant of the control logic) and coverage (100% of lines and branches, with five exclusions that carry their reasons)
 - constraints for the `func` and `shift` modes, and the flow from synthesis through scan, placement, register copies, clock tree, routing, GDS and the hand-off views (`constraints/`, `flow/`)
+- hold repair at its cause: the SRAM clocks lead the registers and the scan chains follow the clock tree's leaves, so routing needs 2,348 hold cells in place of 11,540 (`runs/017-hold-repair-at-its-cause.rst`)
+- hand-off views from the signed-off database, with SDC that stands alone and timing models held to the layout (`make views-check`, `runs/016-timing-models-against-layout.rst`)
 - equivalence of the routed netlist with the RTL (`make equiv`), proved in two jobs through the synthesized netlist, for every power-up in which each register copy holds its original's value (`runs/013-equivalence-through-synthesis.rst`)
 - the project's own checks (`make own-checks`): scan shift through all 16 chains, the four-state reset state, Vt mix, register fanout, clock tree, layer latency and the floorplan targets, each seen to fail on a bad input in `tests/cases/checks/`
 
 Open:
 - power-ups in which a register copy differs from its original are outside the equivalence proof. Five copies behind the slip clock gate keep such a value until the gate first opens.
-- the size: 120,213 routed cells against the planned 80,000. `doc/specification.rst` (Size) gives the breakdown and why the engine stays at 64 lanes.
-- the mutant that holds a two-port wrapper's read register enabled survives, because the macro models hold their read data (`doc/design_review.rst`).
+- the size: 110,726 routed cells against the planned 80,000. `doc/specification.rst` (Size) gives the breakdown and why the engine stays at 64 lanes.
+- the mutant that holds a two-port wrapper's read register enabled survives. It is equivalent at the ports, because the lanes read a wrapper's data only in the cycle after its read (`doc/design_review.rst`).
+- the slip node loses 12% to 21% of codewords with transient slips of one to three columns at 15 to 17 dB (`runs/m02-transient-slips-by-snr.rst`).
 
-`LANES` is 64. Synthesis gave about 99,000 cells at 64 lanes (98,993 in run 004, 99,321 in run 012). At 32 lanes the lane array and the shifters would give back at most about 17,000 cells, which would still leave about 90,000 placed cells, and every codeword would take twice the cycles. The plan's size was corrected to the measured count, and no function was cut or padded.
+`doc/integration.rst` is written for the DSP's top-level owner.
+
+`LANES` is 64. Synthesis gave about 99,000 cells at 64 lanes (98,993 in run 004, 99,321 in run 018). At 32 lanes the lane array and the shifters would give back at most about 17,000 cells, which would still leave about 90,000 placed cells, and every codeword would take twice the cycles. The plan's size was corrected to the measured count, and no function was cut or padded.
 
 ## Building and testing
 
-The landing test is `make ci`, which `.ci/run` calls after installing its packages. It checks the model and the generated files, runs the function checks of sign-off (lock, design, bench, coverage, mutants), builds the layout at full size through detailed routing with the early sign-off and the layout checks, proves the routed netlist equal to the RTL, and runs the project's own checks. From a fresh clone with an empty HOME it took 16 minutes on this machine's 15 cores with `THREADS=8`.
+The landing test is `make ci`, which `.ci/run` calls after installing its packages. It checks the model and the generated files, runs the function checks of sign-off (lock, design, bench, coverage, mutants), builds the layout at full size through detailed routing with the early sign-off and the layout checks, proves the routed netlist equal to the RTL, and runs the project's own checks. From a fresh clone with an empty HOME it took 17 minutes (995 s, at commit 1b49bad) on this machine's 15 cores with `THREADS=8`.
 
 | command | what it does |
 |---|---|
+| `make signoff` | every stage to GDS and the hand-off views with their check, the whole sign-off in `build/signoff_full`, the project's own checks and equivalence; 90.5 minutes (run 018) from a clean checkout |
+| `make release` | the release bars of sign-off on the same build, in `build/signoff_release` |
 | `make synth` ... `make route` | synthesis and the layout stages through detailed routing, each from the previous checkpoint |
 | `make gds views` | GDS and the hand-off views (LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC) in `build/views/` |
+| `make views-check` | the timing models against the extracted layout, the SDC against the project's constraints, the LEF against the M7 bands |
 | `make own-checks` | the project's own checks on the latest layout |
 | `make equiv` | equivalence of the routed netlist with the RTL |
-| `signoff run signoff/gateway_ldpc.toml` | the whole sign-off, about 80 minutes with `-j 4` |
 | `python3 -m model` | decoding failures with and without slips, slip node on and off |
 | `python3 -m model.vectors` | regenerates `tests/cases/` |
 
-A stage is rebuilt when the content of its inputs changes. The build folder `build/` may be a link to a cache folder, and every result rebuilds from the committed files.
+A stage is rebuilt when the content of its inputs changes. The build folder `build/` may be a link to a cache folder, and every result rebuilds from the committed files. The sign-off reads `build/`, so `make signoff` runs with the default `BUILD_DIR`.
 
 ## Tools
 
