@@ -3,7 +3,7 @@ Gateway-LDPC integration notes
 
 Gateway-LDPC is one LDPC decoder engine of the 100G coherent access DSP, delivered as a flat hard macro in ASAP7 that runs at 1.41 GHz. The DSP places 96 copies in its engine array after the demapper. Each copy takes channel LLRs on its west edge, returns decoded bits on its east edge and has its test pins on the south edge. These notes are for the owner of the DSP's top level. The behaviour at the ports is specified in ``doc/interface.rst``, and the design, floorplan and clocking in ``doc/specification.rst``.
 
-The layout figures below come from run 018, in which ``make signoff`` built commit 3d30c1f from a fresh clone, and the sign-off figures from the whole sign-off of that run. The RTL is frozen at commit 917d1bb.
+The layout figures below come from run 018, in which ``make signoff`` built commit 3d30c1f from a fresh clone, and the sign-off figures from run 019, the release run on that same build. The RTL is frozen at commit 917d1bb.
 
 Hand-off
 --------
@@ -55,7 +55,7 @@ Power
 
 VDD and VSS reach the engine only through its M9 pins, vertical stripes of 1.6 um with one VDD and one VSS stripe every 12.288 um. The top's grid should join every stripe from above, since the engine's drop is measured with all of them as sources. Inside, M8 straps every 5.4 um, M5 straps every 6.144 um and the M1 and M2 rails carry the supply to the cells and macros.
 
-The engine is designed to a static drop of 3% on each rail, which sign-off measures from the M9 pins taken as ideal sources, with the cells' power from the workload run. In the DSP, the drop across the top's grid up to those pins adds to the engine's own. The DSP's limit must therefore be divided between the levels, and the engine's 3% is its part, not the whole. The engine's own drop is 2.20% (15.4 mV) in run 018.
+The engine is designed to a static drop of 3% on each rail, which sign-off measures from the M9 pins taken as ideal sources, with the cells' power from the workload run. In the DSP, the drop across the top's grid up to those pins adds to the engine's own. The DSP's limit must therefore be divided between the levels, and the engine's 3% is its part, not the whole. The engine's own drop is 2.20% (15.4 mV) in run 019.
 
 Sign-off's power figure is taken at TT on the routed netlist with its extracted wires, from a simulation of the workload (codewords back to back, slip on) at the 709 ps period. Its parts rest on different models:
 
@@ -65,7 +65,7 @@ part                                       one engine  96 engines  basis
 standard cells, clock tree included        87.7 mW     8.42 W      the kit's Liberty at TT with the workload's activity
 SRAM macros, their Liberty                 140.3 mW    13.47 W     the kit's typical-only SRAM views, so an estimate
 SRAM macros, the specification's addition  30.5 mW     2.93 W      1.5 mW per two-port and 2.5 mW per single-port macro, which sign-off adds to each instance
-all                                        258.5 mW    24.8 W      sign-off's ``power_mw``, run 018
+all                                        258.5 mW    24.8 W      sign-off's ``power_mw``, run 019
 =========================================  ==========  ==========  ==========================================================================================
 
 The engine's total is therefore an estimate. Most of it rests on the kit's SRAM views, which are typical-only abstracts and not characterized memories. Leakage is 2.7 mW of it at TT, and about seven times that at SS. The static drop above is computed from the same instance powers.
@@ -175,12 +175,12 @@ Cells and throughput
 
 The routed engine has 110,726 cells besides taps and fill. SLVT cells are 10.81% of them (the limit is 32%, for the leakage of 96 engines), the rest LVT. No register drives more than 32 sinks.
 
-The engine takes a codeword every 2,109 cycles at 64 lanes, 1.495 us at 709 ps. That is 1.37 Gb/s of payload (2,048 information bits a codeword) for one engine and 131.5 Gb/s for 96 engines. The last input beat of a codeword is followed by its first output beat after 2,113 cycles (run 018's bench).
+The engine takes a codeword every 2,109 cycles at 64 lanes, 1.495 us at 709 ps. That is 1.37 Gb/s of payload (2,048 information bits a codeword) for one engine and 131.5 Gb/s for 96 engines. The last input beat of a codeword is followed by its first output beat after 2,113 cycles (run 019's bench).
 
 Known limits
 ------------
 
 - Slip recovery. The slip node recovers codewords in which a few columns slip. With transient slips of one to three columns it still lost 11.8% of 2,000 codewords at 15 dB and 20.6% at 17 dB, mostly from half turns (run M02), and it cannot recover a codeword in which most columns are slipped (run M01).
 - Equivalence. The routed netlist is proved equal to the RTL only from power-ups in which every register copy of placement holds its original's value. Five copies behind the slip clock gate can keep a different power-up value until the gate first opens, and such power-ups are outside the proof.
-- DRC. Sign-off's DRC deck judged 76 of 378 of the die's 10 um windows in run 018. The windows outside that draw were not judged.
+- DRC. Sign-off's DRC deck judged 76 of the die's 378 windows of 10 um in run 019. The windows outside that draw were not judged.
 - The views have not been read by a top-level flow, and the scan-enable tree's delay is not reported.

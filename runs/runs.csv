@@ -17,3 +17,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 016-timing-models-against-layout,c2e69b3,views of the run 012 layout,20.4,0.0,6.8,15,0,17786.6,120213
 017-hold-repair-at-its-cause,c0fa412,route,50.8,0.0,7.3,16,0,17209.3,110726
 018-make-signoff-from-a-clean-checkout,3d30c1f,signoff,53.2,0.0,7.1,16,0,17209.3,110726
+019-release,3d30c1f,release,53.2,0.0,7.1,16,0,17209.3,110726

@@ -1,0 +1,89 @@
+Gateway-LDPC release notes
+==========================
+
+Release 1.0
+-----------
+
+Release 1.0 is the Gateway-LDPC engine whose layout, views and sign-off come from commit 3d30c1f: one flat hard macro in ASAP7 that decodes the rate-0.8 quasi-cyclic code of 2,560 bits in exactly 12 layered iterations at 1.41 GHz, with 64 check-node lanes, 19 SRAM macros and a four-state slip node per column. Later commits change documents and run records only. It is signed off.
+
+Contents
+--------
+
+=====================  ==================================================================================
+part                   where
+=====================  ==================================================================================
+specification          ``doc/specification.rst``, with the floorplan, clocking and size derivations
+interface              ``doc/interface.rst``, the behaviour at the ports, fully enough to verify from
+integration notes      ``doc/integration.rst``, for the DSP's top-level owner
+plan review            ``doc/design_review.rst``, each finding with its fix and its test
+reference model        ``model/``, bit-exact to the RTL, with the matrix and the vector generator
+RTL                    ``rtl/``, frozen at commit 917d1bb, and the SRAM models in ``macros/``
+testbenches            ``tb/``, the top-level bench and the core-level bench
+constraints            ``constraints/func.sdc`` and ``constraints/shift.sdc``
+flow                   ``flow/``, one script a stage, driven by the ``Makefile``, with ``tools/``
+sign-off               ``signoff/``, the configuration and the locked limits
+own checks             ``checks/`` and ``scripts/check_layout.py``, with their bad inputs in ``tests/cases/checks/``
+run records            ``runs/``, the table of runs and a record of each run that decided something
+=====================  ==================================================================================
+
+Views
+-----
+
+The views are built, not committed. ``make signoff`` builds them from the database that it signs off, and ``make views`` builds them alone:
+
+=============  ===========================================================
+view           file
+=============  ===========================================================
+GDS            ``build/views/gateway_ldpc.gds``
+abstract LEF   ``build/views/gateway_ldpc.lef``
+netlist        ``build/views/gateway_ldpc.v``
+SPEF           ``build/views/gateway_ldpc_{ss,tt,ff}.spef``
+Liberty        ``build/views/gateway_ldpc_{ss,tt,ff}.lib``
+SDC            ``build/views/func.sdc``, ``build/views/shift.sdc``
+=============  ===========================================================
+
+Each Liberty and SPEF corner is written in a session of its own, from constraints without the clock port's driving cell. The SDC files give the port budgets as plain numbers resolved on the final database, so they need nothing of the project's installation. ``make views-check`` holds each Liberty model to the extracted layout, each SDC to the project's own constraints and the LEF to the M7 bands (run 016, and run 018 on the released layout).
+
+Sign-off
+--------
+
+``make signoff`` ran once from a fresh clone of commit 3d30c1f with an empty build folder. It built every stage, the GDS and the views, passed ``make views-check`` (every model arc within 1.4 ps of the layout), the whole sign-off (SIGNOFF PASS, 29 checks), the seven own checks and equivalence, in 90.5 minutes (run 018). ``make release`` then ran the release bars on the same build and ended in SIGNOFF PASS with nothing open (run 019). ``signoff/pending`` is empty.
+
+==============================  ==========================================
+figure                          run 019
+==============================  ==========================================
+setup at SS                     +53.2 ps
+hold at FF, both modes          +7.1 ps
+scan shift setup at SS          +2,051 ps
+clock at the registers          18.2 ps skew, 24.8 ps slew, 282.0 ps latency
+static IR drop                  2.20% (15.4 mV)
+power at TT, workload           258.5 mW, an estimate
+codeword rate                   2,109 cycles (limit 2,450)
+last input to first output      2,113 cycles (limit 2,500)
+cells                           110,726 routed, 10.81% SLVT
+==============================  ==========================================
+
+Changes since the first whole sign-off (run 014)
+------------------------------------------------
+
+- The SRAM clocks lead the registers by 60 ps at FF, and the scan chains are stitched again in clock-leaf order after the clock tree. Routing now needs 2,348 hold cells in place of 11,540, the routed engine has 110,726 cells in place of 120,213, and setup at SS rose from +27.0 to +53.2 ps (run 017).
+- The hand-off SDC stands alone, and the timing models are checked against the layout (run 016).
+- The SRAM models give unknown read data after an edge without a read, as the kit's views allow.
+- The core-level assertions on layer latency and delay-line reuse run on all 11 bench runs.
+- ``make signoff`` and ``make release`` build and judge the engine from a clean checkout.
+
+Weaknesses and misses
+---------------------
+
+- Equivalence covers only power-ups in which every register copy of placement holds its original's value. Five copies behind the slip clock gate keep a different value until the gate first opens (run 013).
+- The mutant that holds a two-port wrapper's read register enabled survives. It is equivalent at the ports, because the lanes read a wrapper's data only in the cycle after its read, and no formal proof of that was run (``doc/design_review.rst``).
+- The slip node loses 11.8% of codewords with transient slips of one to three columns at 15 dB and 20.6% at 17 dB, mostly through half turns, and it cannot recover a codeword in which most columns are slipped (runs M01 and M02). This is a limit of the method, not a fault of the model or the RTL.
+- The core-level assertions run outside sign-off, so they catch no mutant there.
+- The SRAMs have typical-only views. Their paths at SS and FF, the timing models where they rest on them, and the macro part of the power figure are estimates.
+- The handed-over SDC numbers are resolved at SS. At TT and FF every delay moves by the change in clock latency, which the files name, and no file is written or checked at those corners.
+- DRC judged 76 of the die's 378 windows in run 019, and the rest were not judged.
+- Sign-off's rtl check is not a full proof. 10 of 84,149 compare points, in the packer's syndrome counter, rest on 20,000 random cycles. The project's ``make equiv`` proves the routed netlist through synthesis.
+- ``scan_en`` is held constant in both modes, so the shift-to-capture handover is not timed, and ``scan_en`` must change only while the clock is stopped (``doc/design_review.rst``, C4).
+- The clock tree stage measures the mean register arrival before the SRAM taps, so its log overstates the SRAM lead by 9 to 14 ps (C2).
+- The views have not been read by a top-level flow, and the delay of the scan-enable tree is not reported.
+- The engine has 110,726 routed cells against the planned 80,000 (``doc/specification.rst``, Size).

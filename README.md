@@ -2,7 +2,7 @@
 
 Gateway-LDPC is a layered LDPC decoder engine for the 100G coherent access DSP, which places 96 of them after its demapper. It decodes a rate-0.8 quasi-cyclic code of 2,560 bits by offset min-sum in exactly 12 iterations, and it follows 90-degree phase slips of the 16QAM constellation with a four-state slip belief per column. The engine is one flat hard macro in ASAP7 at 1.41 GHz (709 ps), with 64 check-node lanes and 19 SRAM macros.
 
-The layout and views of commit 3d30c1f are signed off: `make signoff` from a fresh clone ended in SIGNOFF PASS, with the project's own checks and equivalence passing (run 018). The release run of 1.0 has not landed yet, so this is not Release 1.0.
+This is **Release 1.0**. Its layout, views and sign-off come from commit 3d30c1f, and the later commits up to this one change documents and run records only. The release run ended in SIGNOFF PASS with nothing open, so 1.0 is signed off.
 
 ![Routed engine](doc/figures/layout.png)
 
@@ -10,21 +10,21 @@ The picture shows the routed engine of run 018: the two LLR macros on the west e
 
 ## Targets and results
 
-The engine is one level with no hardened blocks inside, so its flat timing is the level's own timing. Layout figures come from run 018, in which `make signoff` built commit 3d30c1f from a fresh clone with an empty build folder (`runs/018-make-signoff-from-a-clean-checkout.rst`). Sign-off figures come from the whole sign-off of that run, and bench figures from its bench check. The RTL is that of commit 917d1bb, at which it is frozen.
+The engine is one level with no hardened blocks inside, so its flat timing is the level's own timing. Layout figures come from run 018, in which `make signoff` built commit 3d30c1f from a fresh clone with an empty build folder (`runs/018-make-signoff-from-a-clean-checkout.rst`). Sign-off figures come from run 019, the release run (`signoff run signoff/gateway_ldpc.toml --release`) on that same build (`runs/019-release.rst`), and bench figures from its bench check. The RTL is that of commit 917d1bb, at which it is frozen.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C | 709 ps, 25 ps uncertainty, 5% OCV | +53.2 ps worst slack | sign-off slack, run 018 |
-| hold at FF | 8 ps uncertainty | +7.1 ps worst slack, both modes | sign-off slack, run 018 |
-| scan shift at SS | 4.0 ns | +2,051 ps worst setup slack | sign-off slack, run 018 |
-| codeword rate, 64 lanes | 2,450 cycles | 2,109 cycles | sign-off bench, run 018 |
-| last input beat to first output beat | 2,500 cycles | 2,113 cycles | sign-off bench, run 018 |
+| setup at SS, 0.63 V, 100 C | 709 ps, 25 ps uncertainty, 5% OCV | +53.2 ps worst slack | sign-off slack, run 019 |
+| hold at FF | 8 ps uncertainty | +7.1 ps worst slack, both modes | sign-off slack, run 019 |
+| scan shift at SS | 4.0 ns | +2,051 ps worst setup slack | sign-off slack, run 019 |
+| codeword rate, 64 lanes | 2,450 cycles | 2,109 cycles | sign-off bench, run 019 |
+| last input beat to first output beat | 2,500 cycles | 2,113 cycles | sign-off bench, run 019 |
 | layer latency, slip update included | 40 cycles | 39 cycles | `make layer-latency` on all 11 bench runs, run 018 |
 | lanes | 32 to 64 | 64 | status read-back |
-| static IR drop | 3% per rail | 2.20% (15.4 mV) | sign-off ir, run 018 |
-| power, workload activity at TT | none | 258.5 mW, an estimate (below) | sign-off power, run 018 |
-| clock at the registers | sign-off's slew and skew limits | 18.2 ps skew, 24.8 ps slew, 282.0 ps latency | sign-off clocks, run 018 |
-| outline | 2:1, 62% starting utilization; die area at most 34,722 um2 | 263.52 x 131.76 um (34,721 um2), 62.22% | sign-off goals, run 018 |
+| static IR drop | 3% per rail | 2.20% (15.4 mV) | sign-off ir, run 019 |
+| power, workload activity at TT | none | 258.5 mW, an estimate (below) | sign-off power, run 019 |
+| clock at the registers | sign-off's slew and skew limits | 18.2 ps skew, 24.8 ps slew, 282.0 ps latency | sign-off clocks, run 019 |
+| outline | 2:1, 62% starting utilization; die area at most 34,722 um2 | 263.52 x 131.76 um (34,721 um2), 62.22% | sign-off goals, run 019 |
 | cells | about 80,000 planned | 99,321 synthesized, 107,518 placed, 110,726 routed | run 018 |
 | SLVT share | at most 32% of cells | 10.81% | `make vt-mix`, run 018 |
 | register fanout | at most 32 sinks | 32 | `make register-fanout`, run 018 |
@@ -36,7 +36,7 @@ Power is sign-off's figure at TT on the routed netlist with the workload's activ
 
 ## Status
 
-The design is signed off: the whole sign-off of run 018 ended in SIGNOFF PASS, with nothing on the pending list (`signoff/pending` is empty), and the project's own checks and equivalence passed on the same build. The DRC deck of sign-off judges 76 of the die's 378 windows, and the SRAMs have typical timing views only, so paths through them and their power are estimates.
+The design is signed off. `make signoff` from a fresh clone ended in SIGNOFF PASS, with the project's own checks and equivalence passing (run 018), and the release bars passed on the same build with nothing open (run 019). `signoff/pending` is empty. The DRC deck of sign-off judged 76 of the die's 378 windows, and the SRAMs have typical timing views only, so paths through them and their power are estimates.
 
 Closed:
 - specification, interface and the plan review with its test for every finding (`doc/`)
@@ -55,7 +55,7 @@ Open:
 - the mutant that holds a two-port wrapper's read register enabled survives. It is equivalent at the ports, because the lanes read a wrapper's data only in the cycle after its read (`doc/design_review.rst`).
 - the slip node loses 12% to 21% of codewords with transient slips of one to three columns at 15 to 17 dB (`runs/m02-transient-slips-by-snr.rst`).
 
-`doc/integration.rst` is written for the DSP's top-level owner.
+The release notes (`doc/release_notes.rst`) list what 1.0 contains, and `doc/integration.rst` is written for the DSP's top-level owner.
 
 `LANES` is 64. Synthesis gave about 99,000 cells at 64 lanes (98,993 in run 004, 99,321 in run 018). At 32 lanes the lane array and the shifters would give back at most about 17,000 cells, which would still leave about 90,000 placed cells, and every codeword would take twice the cycles. The plan's size was corrected to the measured count, and no function was cut or padded.
 
