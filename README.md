@@ -54,6 +54,8 @@ Open:
 - the size: 110,726 routed cells against the planned 80,000. `doc/specification.rst` (Size) gives the breakdown and why the engine stays at 64 lanes.
 - the mutant that holds a two-port wrapper's read register enabled survives. It is equivalent at the ports, because the lanes read a wrapper's data only in the cycle after its read (`doc/design_review.rst`).
 - the slip node loses 12% to 21% of codewords with transient slips of one to three columns at 15 to 17 dB (`runs/m02-transient-slips-by-snr.rst`).
+- the handover between shift and capture is not timed, so `scan_en` must change only while the clock is stopped (`doc/design_review.rst`, C4).
+- the handed-over SDC gives its numbers at SS, and names the latency by which they move at TT and FF (`doc/integration.rst`).
 
 The release notes (`doc/release_notes.rst`) list what 1.0 contains, and `doc/integration.rst` is written for the DSP's top-level owner.
 
