@@ -63,7 +63,7 @@ The release notes (`doc/release_notes.rst`) list what 1.0 contains, and `doc/int
 
 ## Building and testing
 
-The landing test is `make ci`, which `.ci/run` calls after installing its packages. It checks the model and the generated files, runs the function checks of sign-off (lock, design, bench, coverage, mutants), builds the layout at full size through detailed routing with the early sign-off and the layout checks, proves the routed netlist equal to the RTL, and runs the project's own checks. From a fresh clone with an empty HOME it took 17 minutes (995 s, at commit 1b49bad) on this machine's 15 cores with `THREADS=8`.
+The landing test is `make ci`, which `.ci/run` calls after installing its packages. It checks the model and the generated files, runs the function checks of sign-off (lock, design, bench, coverage, mutants), builds the layout at full size through detailed routing with the early sign-off and the layout checks, proves the routed netlist equal to the RTL, and runs the project's own checks. From a fresh clone with an empty HOME it took 14 minutes (862 s, at commit b501ade) on this machine's 15 cores with `THREADS=8`.
 
 | command | what it does |
 |---|---|
