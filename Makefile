@@ -18,7 +18,7 @@ RTL_SOURCES = $(shell sed -e 's,//.*,,' -e 's,\#.*,,' $(FILE_LIST) 2>/dev/null |
 RTL_HEADERS = $(wildcard $(dir $(FILE_LIST))*.vh $(dir $(FILE_LIST))*.svh)
 
 .DELETE_ON_ERROR:
-.PHONY: signoff release all synth floorplan scan power place report check early picture cts global_route route route_checks gds views views-check equiv layout_picture ci-flow clean FORCE
+.PHONY: signoff release signoff-1.0 release-1.0 all synth floorplan scan power place report check early picture cts global_route route route_checks gds views views-check equiv layout_picture ci-flow clean FORCE
 all: report check
 
 # Content stamps
@@ -216,27 +216,52 @@ layout_picture: $(B)/final/$(DESIGN).def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(B)/final/$(DESIGN).def PICTURE_PNG=doc/figures/layout.png \
 		openroad -exit flow/layout_picture.tcl > $(LOGS)/layout_picture.log 2>&1 || { tail -20 $(LOGS)/layout_picture.log; exit 1; }
 
-# The flow at full size through detailed routing, judged against the misses
-# that signoff/pending lists, then equivalence of its netlist. An open proof
-# passes only while signoff/pending lists it under equiv-rtl.
+# The flow at full size through detailed routing, then ECO 1 on its database,
+# each judged against the misses that signoff/pending lists, then equivalence
+# of both netlists. An open proof passes only while signoff/pending lists it
+# under equiv-rtl.
 ci-flow:
 	$(MAKE) route route_checks early
 	python3 scripts/check_layout.py --floorplan $(B)/floorplan/$(DESIGN).def --placed $(B)/place/$(DESIGN).def --flow flow \
 		--routed $(B)/reports/route_checks.txt --pending signoff/pending
+	$(MAKE) eco-route-checks eco-early
+	python3 scripts/check_layout.py --floorplan $(B)/floorplan/$(DESIGN).def --placed $(ECO_DIR)/final/$(DESIGN).def --flow flow \
+		--routed $(ECO_DIR)/reports/route_checks.txt --pending signoff/pending
 	@$(MAKE) equiv || { grep -q '^equiv-rtl[[:space:]]' signoff/pending && \
+		echo "equivalence with the RTL is open, as signoff/pending lists under equiv-rtl"; }
+	@$(MAKE) eco-equiv || { grep -q '^equiv-rtl[[:space:]]' signoff/pending && \
 		echo "equivalence with the RTL is open, as signoff/pending lists under equiv-rtl"; }
 
 # Sign-off
-# Every stage to GDS and the hand-off views, the whole sign-off in a folder of
-# its own, then the project's own checks and equivalence. The sign-off reads
-# build/, so it runs with the default BUILD_DIR. Once the layout and views are
-# built, every check runs even when one before it fails, and the target fails
-# unless all of them pass.
+# Release 1.1 is release 1.0 with ECO 1 on its routed database. Every stage of
+# release 1.0 through routing, the ECO, then GDS, the hand-off views and their
+# check from the ECO's database, the whole sign-off of the ECO's configuration,
+# and the project's own checks and equivalence on the ECO's netlist. The
+# sign-off reads build/, so it runs with the default BUILD_DIR. Once the layout
+# and views are built, every check runs even when one before it fails, and the
+# target fails unless all of them pass.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_OUT ?= $(B)/signoff_full
 RELEASE_OUT ?= $(B)/signoff_release
 
 signoff:
+	$(MAKE) route route_checks eco eco-route-checks eco-gds eco-views eco-views-check
+	@mkdir -p $(LOGS)
+	@status=0; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) > $(LOGS)/signoff_eco.log 2>&1; \
+	tail -n 3 $(LOGS)/signoff_eco.log; \
+	tail -n 1 $(LOGS)/signoff_eco.log | grep -q '^SIGNOFF PASS' || { echo "sign-off: not passed, log in $(LOGS)/signoff_eco.log"; status=1; }; \
+	$(MAKE) eco-own-checks || status=1; \
+	$(MAKE) eco-equiv || status=1; \
+	if [ $$status -eq 0 ]; then echo "make signoff: PASS"; else echo "make signoff: FAIL"; fi; \
+	exit $$status
+
+# The release bars, on the database that make signoff built
+release:
+	signoff run $(ECO_SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(ECO_RELEASE_OUT)
+
+# Release 1.0 alone, on the same build
+signoff-1.0:
 	$(MAKE) route route_checks gds views views-check
 	@mkdir -p $(LOGS)
 	@status=0; \
@@ -245,12 +270,13 @@ signoff:
 	tail -n 1 $(LOGS)/signoff.log | grep -q '^SIGNOFF PASS' || { echo "sign-off: not passed, log in $(LOGS)/signoff.log"; status=1; }; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) equiv || status=1; \
-	if [ $$status -eq 0 ]; then echo "make signoff: PASS"; else echo "make signoff: FAIL"; fi; \
+	if [ $$status -eq 0 ]; then echo "make signoff-1.0: PASS"; else echo "make signoff-1.0: FAIL"; fi; \
 	exit $$status
 
-# The release bars, on the database that make signoff built
-release:
+release-1.0:
 	signoff run signoff/$(DESIGN).toml --release -j $(SIGNOFF_JOBS) --out $(RELEASE_OUT)
 
 clean:
 	rm -rf $(B)
+
+include eco/eco.mk

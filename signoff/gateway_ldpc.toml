@@ -1,9 +1,5 @@
 # Gateway-LDPC engine, one flat hard macro
-include = "signoff/gateway_ldpc.limits.toml"
-design = "design.json"
-# The routed block has about 120,000 cells, above the size that the
-# default time-outs were set for.
-patience = 2
+include = ["signoff/gateway_ldpc.limits.toml", "signoff/gateway_ldpc.common.toml"]
 
 [files]
 synth = "build/synth/gateway_ldpc.v"
@@ -17,48 +13,3 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
-
-# The kit's fakeregfile models have other pins and fakeram7_64x256 ships none
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["macros/fakeregfile_64x64.v"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["macros/fakeregfile_128x64.v"]
-
-[[macro]]
-name = "fakeram7_64x256"
-model = ["macros/fakeram7_64x256.v"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and stitched after the floorplan"
-
-# Coverage: branches that no input sequence reaches
-[[coverage.exclude]]
-module = "ldpc_output_packer"
-text = ["if (push_estimates) begin"]
-reason = "the read-out grant reserves a FIFO entry for each of the 40 columns and columns 32 to 39 push none, so the estimate beat always finds room"
-
-[[coverage.exclude]]
-module = "ldpc_schedule_rom"
-text = ["default: entry = 12'd0;"]
-reason = "the slot address stays below 20, so the 96 unused codes of the 8 x 32 case are never looked up"
-
-[[coverage.exclude]]
-module = "ldpc_slip_normalizer"
-text = ["below_floor ? 12'h800"]
-reason = "a new belief lies at most 1,532 below the best state (512 from the evidence sums, 2 x 510 from the neighbour terms at penalty 255), so the floor of -2,048 is never reached"
-
-[[coverage.exclude]]
-module = "ldpc_slip_unit"
-text = ["(error_sum[7:6] == 2'b01) ? 7'h3f", "(error_sum[7:6] == 2'b10) ? 7'h40"]
-reason = "P_new is at most 46 in magnitude (31 + 15) and Leff_old at most 16, so E = P_new - Leff_old always fits in 7 bits"
-
-[[coverage.exclude]]
-module = "ldpc_slip_unit"
-text = ["end else if (belief_read_data[47:36] == 12'd0) begin"]
-reason = "every belief written is normalized so that one state is 0, and a word never written is only read for a codeword with slip disabled, whose estimates are forced to 0"
