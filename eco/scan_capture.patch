@@ -103,7 +103,7 @@
  - Skew after routing. The clock tree is judged on the clock-tree database with
 --- /dev/null
 +++ b/checks/capture.mk
-@@ -0,0 +1,48 @@
+@@ -0,0 +1,108 @@
 +# Scan capture against the RTL
 +
 +# The final netlist. CAPTURE_EDIT names a sed script that is applied to a copy,
@@ -152,6 +152,113 @@
 +			[1-9]*:"scan capture: FAIL"*) exit 1 ;; \
 +			*) echo "scan capture: FAIL, judgement exit $$status, log in $(CAPTURE_DIR)/judge.log"; exit 1 ;; \
 +		esac
++
++# Capture with the routed delays
++# The router's timer writes an SDF of the routed database at one corner, and a
++# run-time copy of the kit's RVT cell models, renamed to the thresholds in use,
++# carries its delays and timing checks. The test pins then change at each edge
++# of the shift budget after the mean clock arrival at the scan flops, and a
++# timing violation turns a flop unknown, which the comparison fails.
++CAPTURE_DB ?= $(BUILD_DIR)/final/gateway_ldpc.odb
++CAPTURE_CORNER ?= SS
++CAPTURE_SPEF ?= $(BUILD_DIR)/views/gateway_ldpc_$(shell echo $(CAPTURE_CORNER) | tr A-Z a-z).spef
++CAPTURE_BUDGET_NS ?= 0 1.6
++CAPTURE_TIMED_PATTERNS ?= 2
++CAPTURE_TIMED_DIR = $(CHECKS_DIR)/capture_timed_$(CAPTURE_CORNER)
++KIT_VERILOG = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
++MACRO_MODULES = $(subst $(space),$(comma),$(MACRO_MASTERS))
++space := $(subst ,, )
++comma := ,
++
++include tools/timed_sim.mk
++
++.PHONY: scan-capture-timed
++
++scan-capture-timed:
++	@rm -rf $(CAPTURE_TIMED_DIR) && mkdir -p $(CAPTURE_TIMED_DIR)
++	@for file in $(CAPTURE_NETLIST) $(CAPTURE_DB) $(CAPTURE_SPEF); do \
++		test -f $$file || { echo "scan capture timed: FAIL, no $$file"; exit 1; }; \
++	done
++	@CAPTURE_CORNER=$(CAPTURE_CORNER) CAPTURE_DB=$(CAPTURE_DB) CAPTURE_SPEF=$(CAPTURE_SPEF) \
++		CAPTURE_SDF=$(CAPTURE_TIMED_DIR)/routed.sdf CAPTURE_ARRIVAL=$(CAPTURE_TIMED_DIR)/clock_arrival_ns.txt \
++		$(call run_check_script,$(CAPTURE_SOURCE)/capture_sdf.tcl) > $(CAPTURE_TIMED_DIR)/sdf.log 2>&1 \
++		|| { tail -n 5 $(CAPTURE_TIMED_DIR)/sdf.log; echo "scan capture timed: FAIL, no SDF"; exit 1; }
++	@grep '^capture timing:' $(CAPTURE_TIMED_DIR)/sdf.log
++	@for vt in L SL; do \
++		sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" -e 's,timescale 1ns/10ps,timescale 1ns/1ps,' $(KIT_VERILOG)/asap7sc7p5t_*_RVT_*.v; \
++	done > $(CAPTURE_TIMED_DIR)/kit_cells.v
++	@failed=0; for budget in $(CAPTURE_BUDGET_NS); do \
++		delay=$$(python3 -c "print(round($$(cat $(CAPTURE_TIMED_DIR)/clock_arrival_ns.txt) + $$budget, 4))"); \
++		work=$(abspath $(CAPTURE_TIMED_DIR))/budget_$$budget; mkdir -p $$work; \
++		python3 $(CAPTURE_SOURCE)/scan_capture.py prepare --netlist $(CAPTURE_NETLIST) --work $$work \
++			--patterns $(CAPTURE_TIMED_PATTERNS) --seed $(CAPTURE_SEED) > $$work/prepare.log 2>&1 || { echo "scan capture timed: FAIL, no patterns"; exit 1; }; \
++		timeout $(CAPTURE_TIMEOUT_S) $(call run_timed_simulation,$(CHECK_THREADS),scan_capture_tb,$(CAPTURE_SOURCE)/scan_capture_tb.sv \
++			$(CAPTURE_NETLIST) $(CAPTURE_TIMED_DIR)/kit_cells.v $(MACRO_MODELS) -I$$work +work=$$work +input_delay_ns=$$delay,$(CAPTURE_TIMED_DIR)/routed.sdf,scan_capture_tb.dut,$(MACRO_MODULES),$$work/timing_checks.txt) \
++			< /dev/null > $$work/netlist.log 2>&1; status=$$?; \
++		grep -q '^scan capture: netlist run done' $$work/netlist.log && [ $$status -eq 0 ] \
++			|| { tail -n 5 $$work/netlist.log; echo "scan capture timed: FAIL, netlist simulation exit $$status at $$budget ns"; failed=1; continue; }; \
++		timeout $(CAPTURE_TIMEOUT_S) $(call run_simulation,$(CHECK_THREADS),scan_capture_reference_tb,$(CAPTURE_SOURCE)/scan_capture_reference_tb.sv \
++			-Irtl -f rtl/files.f tb/cells/ICGx2_ASAP7_75t_L.v $(MACRO_MODELS) -I$$work +work=$$work +input_delay_ns=$$delay) \
++			< /dev/null > $$work/reference.log 2>&1; status=$$?; \
++		grep -q '^scan capture: reference run done' $$work/reference.log && [ $$status -eq 0 ] \
++			|| { tail -n 5 $$work/reference.log; echo "scan capture timed: FAIL, RTL simulation exit $$status at $$budget ns"; failed=1; continue; }; \
++		python3 $(CAPTURE_SOURCE)/scan_capture.py judge --work $$work --unknown-limit $(CAPTURE_UNKNOWN_LIMIT) > $$work/judge.log 2>&1; status=$$?; \
++		test -f $$work/timing_checks.txt || { echo "scan capture timed: FAIL, no timing check report at $$budget ns"; failed=1; continue; }; \
++		violations=$$(( $$(wc -l < $$work/timing_checks.txt) - 1 )); \
++		verdict=$$(grep -E '^scan capture: (PASS|FAIL),' $$work/judge.log | tail -n 1); \
++		echo "scan capture timed: $(CAPTURE_CORNER), pins $$budget ns after the clock ($$delay ns after the port edge), $$violations timing violations, $${verdict#scan capture: }"; \
++		[ $$violations -eq 0 ] || { head -n 4 $$work/timing_checks.txt; failed=1; }; \
++		case "$$status:$$verdict" in "0:scan capture: PASS"*) ;; *) failed=1 ;; esac; \
++	done; \
++	if [ $$failed -eq 0 ]; then echo "scan capture timed: PASS, $(CAPTURE_CORNER) at $(CAPTURE_BUDGET_NS) ns"; \
++	else echo "scan capture timed: FAIL, $(CAPTURE_CORNER) at $(CAPTURE_BUDGET_NS) ns"; exit 1; fi
+--- /dev/null
++++ b/checks/capture_sdf.tcl
+@@ -0,0 +1,44 @@
++# SDF of the routed database at one corner, and the mean clock arrival at its scan flops
++
++source flow/views.tcl
++
++set corner $::env(CAPTURE_CORNER)
++read_physical_views
++foreach file [corner_libraries $corner] {
++    read_liberty $file
++}
++read_db $::env(CAPTURE_DB)
++read_spef $::env(CAPTURE_SPEF)
++create_clock -name clk -period 4000 [get_ports clk]
++set_propagated_clock [all_clocks]
++set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
++set_load 10 [all_outputs]
++set_input_delay 0 -clock clk [all_inputs -no_clocks]
++
++# Clock at the scan flops
++set total 0.0
++set count 0
++foreach pin [all_registers -clock_pins] {
++    if {![string match SDF* [get_property [get_property $pin instance] ref_name]]} continue
++    set total [expr {$total + [get_property $pin arrival_max_rise]}]
++    incr count
++}
++if {$count == 0} {
++    error "no scan flop has a clock"
++}
++set mean [expr {$total / $count}]
++
++# scan_en at the scan-enable pins
++set early {}
++set late {}
++foreach pin [get_pins -hierarchical */SE] {
++    lappend early [get_property $pin arrival_min_fall] [get_property $pin arrival_min_rise]
++    lappend late [get_property $pin arrival_max_fall] [get_property $pin arrival_max_rise]
++}
++puts [format "capture timing: %s, clock at %d scan flops %.1f ps on average, scan_en at %d enable pins %.1f to %.1f ps after the port" \
++    $corner $count $mean [expr {[llength $early] / 2}] [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
++set handle [open $::env(CAPTURE_ARRIVAL) w]
++puts $handle [format %.4f [expr {$mean / 1000.0}]]
++close $handle
++
++write_sdf -divider . -digits 4 $::env(CAPTURE_SDF)
 --- /dev/null
 +++ b/checks/scan_capture.py
 @@ -0,0 +1,437 @@
