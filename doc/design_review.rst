@@ -100,8 +100,38 @@ Run 017 changed the clock plan: the SRAM clocks lead the registers, and the scan
    * - C4
      - Both modes hold ``scan_en`` by case analysis, so the handover between shift and capture is not timed. With the shift budget's minimum delay of 0, ``scan_en`` falling just after the last shift edge fails hold at ``u_slip.llr_pipe[571]`` by 60.9 ps at SS (39.8 ps at FF). Run 012 had the same miss.
      - medium
-     - The test procedure changes ``scan_en`` only while the clock is stopped (``doc/integration.rst``, Scan, and ``doc/interface.rst``).
-     - not timed; a listed limit of the hand-off
+     - Release 1.0 changed ``scan_en`` only while the clock was stopped. ECO 1 (release 1.1) times ``scan_en`` in the ``shift`` mode and puts two delay cells between the port and its first loads: worst hold on ``scan_en`` +77.0 ps at SS and +32.0 ps at FF.
+     - sign-off slack in the ``shift`` mode (run 020); ``make scan-capture`` on the ECO's routed netlist, which lowers and raises ``scan_en`` with the clock running (run 020)
+
+Review of ECO 1
+---------------
+
+ECO 1 times ``scan_en`` in the ``shift`` mode and adds two delay cells on its trunk (``eco/README.rst``). It was reviewed on its routed database and its sign-off reports. Every one of the 26,715 scan-enable and gate test-enable pins has a setup and a hold row at SS, TT and FF, the gates' latches see both checks met, and the functional slack of all 110,698 endpoints moved by less than 0.1 ps. These faults were shown:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The ``shift`` mode times a change of ``scan_en`` 0 to 1.6 ns after an edge with the next edge 4.0 ns later. The integration notes still gave the capture edges at the ``func`` period: with the first capture edge 709 ps after the last shift edge, setup at the slip clock gate's test enable fails by 1,170 ps at SS, and the same holds for the first unload edge after the last capture edge.
+     - high
+     - ``doc/interface.rst`` and ``doc/integration.rst`` (Scan) give the rule: each change of ``scan_en`` lies inside a clock period of 4.0 ns or more, and edges at the ``func`` period come only while ``scan_en`` stays at 0.
+     - ``make scan-capture``, which changes ``scan_en`` with the clock running at 4.0 ns (run 020)
+   * - E2
+     - The Liberty views were written from the ``func`` mode, which holds ``scan_en`` at 0, so they had no arc on ``scan_en``. A top reading them with the hand-off ``shift.sdc`` found no path from ``scan_en`` and could check neither its setup nor its hold.
+     - high
+     - A second model per corner is written from the ``shift`` constraints (``gateway_ldpc_shift_{ss,tt,ff}.lib``). One model without the case setting was tried and moved an early output arc by 4.5 ps, because the timer credits the register copies' outputs as switching together only when the scan flops load their functional data.
+     - ``make eco-views-check`` holds both modes' models to the layout at SS, TT and FF, ``scan_en`` included, and fails on ``tests/cases/checks/model_scan_en_cut.py`` (run 020)
+   * - E3
+     - No test simulated the handover with the clock running, and equivalence holds ``scan_en`` at 0, so nothing checked the two new cells' polarity or the capture through the clock gates.
+     - medium
+     - The scan capture test (``eco/scan_capture.patch``) loads the chains, captures with ``scan_en`` low and compares every flop with the RTL from the same state.
+     - ``make scan-capture`` in ``make eco-own-checks`` (run 020)
 
 Checks that need a layout
 -------------------------

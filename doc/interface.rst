@@ -98,4 +98,4 @@ Timing at the ports
 
 The budgets in the ``func`` mode count from the mean clock arrival at the port registers: input delay 285 ps on ``in_valid``, ``in_type``, ``in_data`` and ``rst_n``, output delay 320 ps on ``out_valid``, ``out_type``, ``out_last`` and ``out_data``, and 355 ps on ``in_ready`` (output) and ``out_ready`` (input). In the ``shift`` mode (4.0 ns) every port has 1.6 ns outside. Every port is driven or loaded as a BUFx2 cell with 10 fF.
 
-``scan_en`` must change only while ``clk`` is stopped. Both modes hold it constant, so its paths to the scan flops and clock gates are not timed, and a fall just after the last shift edge would miss hold at some flops by up to 61 ps at SS.
+``scan_en`` is timed in the ``shift`` mode like the other test pins. It may change 0 to 1.6 ns after a rising edge of ``clk``, counted like the other budgets from the clock at the registers, and the next rising edge must come at least 4.0 ns after the edge that it follows. Edges at the functional period are allowed only while ``scan_en`` stays at 0, between the first and the last capture edge. From the port, a change of ``scan_en`` settles at every scan flop and at the test enables of the nine clock gates within 1.60 ns at SS. With the clock stopped, ``scan_en`` may change at any time after the last edge, provided the next edge comes at least 2.4 ns after the change.

@@ -12,7 +12,7 @@ item                               name
 level (top module)                 ``gateway_ldpc``
 clock                              ``clk``
 reset                              ``rst_n``, active low, synchronous to ``clk``
-modes                              ``func`` (709 ps) and ``shift`` (scan shift, 4.0 ns)
+modes                              ``func`` (709 ps) and ``shift`` (scan shift and capture, 4.0 ns)
 port prefixes                      ``in_`` LLR input, ``out_`` output, ``scan_`` test
 sizing parameter                   ``LANES`` (check-node lanes)
 =================================  =====================================================
@@ -375,7 +375,7 @@ That leaves 387 cycles of the 2,500, against about 2,150 planned. The status rea
 Clocks, reset and test
 ----------------------
 
-There is one clock domain. ``rst_n`` is registered at the pin and distributed by a tree of registers of at most 32 sinks each. A reset of any length (one edge is enough) clears every unit, drops all codewords in flight, and restores the default configuration. ``in_ready`` and ``out_valid`` are cleared directly by ``rst_n`` at the first edge at which it is low, and they stay low until the last level of the tree has released. Clock gates (kit ICG cells behind a wrapper) sit on each group of 8 lanes and on the slip node, with their test enable on ``scan_en``. Every flop is a scan flop, in 16 chains balanced within one flop. The SRAMs are not scanned. The ``shift`` mode holds ``scan_en`` at 1 and times shift at 4.0 ns, and ``func`` holds it at 0.
+There is one clock domain. ``rst_n`` is registered at the pin and distributed by a tree of registers of at most 32 sinks each. A reset of any length (one edge is enough) clears every unit, drops all codewords in flight, and restores the default configuration. ``in_ready`` and ``out_valid`` are cleared directly by ``rst_n`` at the first edge at which it is low, and they stay low until the last level of the tree has released. Clock gates (kit ICG cells behind a wrapper) sit on each group of 8 lanes and on the slip node, with their test enable on ``scan_en``. Every flop is a scan flop, in 16 chains balanced within one flop. The SRAMs are not scanned. The ``shift`` mode times shift, capture and the ``scan_en`` handover between them at 4.0 ns, and ``func`` holds ``scan_en`` at 0.
 
 Clock
 ~~~~~
@@ -445,10 +445,10 @@ Modes
 mode   period    ``scan_en``                ports
 =====  ========  =========================  =====================================================
 func   709 ps    held at 0                  the budgets of ``doc/interface.rst``
-shift  4.0 ns    held at 1                  1.6 ns outside on every port
+shift  4.0 ns    timed, 1.6 ns outside      1.6 ns outside on every port
 =====  ========  =========================  =====================================================
 
-Capture runs in ``func`` with ``scan_en`` at 0. Both constraint files hold ``scan_en`` by case analysis, so the scan-enable pins see a constant in each mode and the paths from the ``scan_en`` port are timed in neither. Its net still reaches every scan flop and the nine gates, so placement buffers it as a tree (run 001).
+The ``shift`` mode leaves ``scan_en`` free, so its paths from the port to the 26,706 scan-enable pins and the nine gates are timed at SS and FF for both of its edges, along with shift and capture at 4.0 ns. Capture edges at the functional period are timed in ``func``, which holds ``scan_en`` at 0. Placement buffers the ``scan_en`` net as a tree (run 001). In release 1.0 the ``shift`` mode held ``scan_en`` at 1, and ECO 1 (release 1.1) times it, with two delay cells between the port and the tree that give its first loads their hold margin (run 020).
 
 Floorplan
 ---------

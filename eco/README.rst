@@ -22,8 +22,8 @@ Files
 File                                Content
 ==================================  ======================================================
 ``eco/shift_sdc.patch``             ``constraints/shift.sdc`` without the case setting of ``scan_en``
-``eco/views_check_scan_en.patch``   ``scan_en`` among the ports that ``make views-check`` compares
-``eco/scan_capture.patch``          the scan capture test and its make target
+``eco/views_scan_en.patch``         shift-mode timing models, and ``scan_en`` among the ports that ``make views-check`` compares in both modes
+``eco/scan_capture.patch``          the scan capture test, without and with the routed delays, and its make targets
 ``eco/scan_en_delay.tcl``           the ECO stage on the routed 1.0 database
 ``eco/eco.mk``                      make targets of the ECO, included by the Makefile
 ``signoff/gateway_ldpc_eco.toml``   sign-off of the ECO, with its ``[frozen]`` table and goals
@@ -32,21 +32,23 @@ File                                Content
 Make applies the patches to a copy of the scripts, constraints and tests in
 ``build/eco/source``. The ECO stage reads the patched ``shift.sdc`` from there,
 and every step after it (route checks, GDS, views, views check, own checks,
-equivalence) runs the 1.0 Makefile in that copy on the ECO's own build folder
-``build/eco``.
+equivalence) runs the patched Makefile in that copy on the ECO's own build
+folder ``build/eco``.
 
-======================  ====================================================
-Target                  What it does
-======================  ====================================================
-``make eco``            the ECO stage, from ``build/final/gateway_ldpc.odb``
-``make eco-gds``        GDS of the ECO's layout
-``make eco-views``      hand-off views from the ECO's database
-``make eco-views-check``  the views against the ECO's extracted layout
-``make eco-own-checks``   the project's own checks on the ECO, scan capture included
-``make eco-equiv``        equivalence of the ECO's netlist with the RTL
-``make eco-early``        early sign-off of the ECO's layout
-``make signoff``          release 1.0 through routing, the ECO and all of the above
-======================  ====================================================
+==========================  ============================================================
+Target                      What it does
+==========================  ============================================================
+``make eco``                the ECO stage, from ``build/final/gateway_ldpc.odb``
+``make eco-route-checks``   checks of the ECO's routed layout, with its extracted slack
+``make eco-gds``            GDS of the ECO's layout
+``make eco-views``          hand-off views from the ECO's database
+``make eco-views-check``    both modes' views against the ECO's extracted layout
+``make eco-own-checks``     the project's own checks on the ECO, scan capture included
+``make eco-equiv``          equivalence of the ECO's netlist with the RTL
+``make eco-capture-timed``  scan capture with an SDF of the ECO's layout at ``CAPTURE_CORNER``
+``make eco-early``          early sign-off of the ECO's layout
+``make signoff``            release 1.0 through routing, the ECO, all of the above but the timed capture, and the whole sign-off
+==========================  ============================================================
 
 The stage locks every cell of 1.0 while it legalizes the two new cells into
 sites that the fillers left, puts the fillers back, and routes the three nets

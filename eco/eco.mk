@@ -10,7 +10,7 @@ ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_eco.toml
 ECO_SIGNOFF_OUT ?= $(B)/signoff_eco
 ECO_RELEASE_OUT ?= $(B)/signoff_eco_release
 
-.PHONY: eco eco-source eco-start eco-route-checks eco-gds eco-views eco-views-check eco-own-checks eco-equiv eco-early
+.PHONY: eco eco-source eco-start eco-route-checks eco-gds eco-views eco-views-check eco-own-checks eco-equiv eco-capture-timed eco-early
 
 # The copy is replaced only when its content changes, so that a sign-off
 # reading it is never left without its constraints.
@@ -73,6 +73,10 @@ eco-own-checks: eco-start
 
 eco-equiv: eco-start
 	$(ECO_MAKE) equiv
+
+# Scan capture with the routed delays of one corner (CAPTURE_CORNER)
+eco-capture-timed: eco-start
+	$(ECO_MAKE) scan-capture-timed
 
 # Constraints and taps of the ECO's layout against the locked limits
 eco-early: eco

@@ -31,13 +31,13 @@
  =================  ====================================================  ===================================================
  scan-shift         ``build/final/gateway_ldpc.v``, or else a netlist     every bit reaches ``scan_out`` after its chain's
                     written from the latest database (``SCAN_DB``)        length, in all 16 chains
-+scan-capture       ``build/final/gateway_ldpc.v`` (``CAPTURE_NETLIST``)   every scan flop unloads the value that the RTL
++scan-capture       ``CAPTURE_NETLIST``, the final netlist                every scan flop unloads the value that the RTL
 +                                                                         gives from the same state, and every clock gate
 +                                                                         is open at one capture edge and closed at another
  reset-state        ``build/synth/gateway_ldpc.v``                        no control output is unknown after reset, and
                                                                           ``in_ready`` rises within 8 cycles
  vt-mix             ``LAYOUT_DEF``: the final DEF, or else the placed     SLVT is at most 32% of the cells
-@@ -60,6 +64,44 @@
+@@ -60,6 +64,54 @@
  entered that many cycles before. Registers start unknown, so a flop that does
  not shift shows as a wrong bit.
  
@@ -79,25 +79,40 @@
 +never open or never closed. There are 16 patterns (``CAPTURE_PATTERNS``) from
 +seed 1 (``CAPTURE_SEED``), and the run takes about 30 s.
 +
++``make scan-capture-timed`` runs the same test with the routed delays. The
++router's timer writes an SDF of the routed database at one corner
++(``CAPTURE_CORNER``, SS by default, with ``CAPTURE_DB`` and ``CAPTURE_SPEF``),
++and the cells are the kit's RVT Verilog models with their timing checks,
++renamed at run time to the LVT and SLVT cells of the netlist. The test pins,
++``scan_en`` included, then change at each edge of the shift budget after the
++mean clock arrival at the scan flops (``CAPTURE_BUDGET_NS``, 0 and 1.6 ns), for
++two patterns each. A timing violation turns its flop unknown, and the run
++fails on any violation as well as on any mismatch. It takes about ten minutes.
++
  Reset state
  -----------
  
-@@ -115,6 +157,8 @@
+@@ -115,6 +167,11 @@
  =================  ===========================================================================  ============================================================
  scan-shift         ``make scan-shift SCAN_EDIT=tests/cases/checks/scan_enable_cut.sed``         chain 3 lost 858 of 1,686 bits, the first at ``scan_out[3]``
                                                                                                  after 1,672 shifts
 +scan-capture       ``make scan-capture``                                                        72 mismatches at 49 flops, ``read_address_q[0]`` of delay
 +                   ``CAPTURE_EDIT=tests/cases/checks/scan_enable_tied.sed``                     line 0 and the read data behind it
++timed capture      ``make scan-capture-timed CAPTURE_BUDGET_NS=0``                              3 hold violations at ``u_slip.llr_pipe[571]``, 3 ps
++                   on release 1.0: ``CAPTURE_DB``, ``CAPTURE_NETLIST``                          short, and 2 mismatches, at SS
++                   and ``CAPTURE_SPEF`` of ``build/final``
  reset-state        ``make reset-state RESET_EDIT=tests/cases/checks/reset_pin_cut.sed``         ``in_ready`` and ``out_valid`` unknown during reset, and
                                                                                                  ``in_ready`` not 1 within 8 edges
  vt-mix             ``make vt-mix LAYOUT_DEF=tests/cases/checks/targets_bad.def``                94.29% SLVT (33 of 35 cells)
-@@ -141,7 +185,8 @@
+@@ -141,7 +198,10 @@
  Not checked
  -----------
  
 -- Capture. The scan check shifts only, with ``scan_en`` held at 1.
-+- Capture timing. The capture test runs without delays, so it does not show
-+  the hold margin of ``scan_en`` at the flops or the clock gates.
++- Capture timing beyond the timed run. The timed capture runs two patterns at
++  each budget edge and only at the corner it is given. Its cell models are the
++  RVT cells', and the simulator relaxes some negative timing-check limits that
++  share a delayed net, so sign-off's timing stays the measure of the margins.
  - Reset in mid-traffic and random start states. The testbench and sign-off's
    gate simulation cover those.
  - Skew after routing. The clock tree is judged on the clock-tree database with

@@ -1,8 +1,5 @@
 # Gateway-LDPC engine, release 1.1: ECO 1 on the routed database of release 1.0
 include = ["signoff/gateway_ldpc.limits.toml", "signoff/gateway_ldpc.common.toml"]
-# Judged under the block's own name, so that its figures are held to the
-# record of release 1.0 in runs/signoff.csv
-name = "gateway_ldpc"
 
 [files]
 synth = "build/synth/gateway_ldpc.v"
