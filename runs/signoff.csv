@@ -18,3 +18,22 @@ gateway_ldpc,setup_slack_ns,0.053169
 gateway_ldpc,synth_cells,99302
 gateway_ldpc,timed_endpoints,110698
 gateway_ldpc,wire_length_um,895712
+gateway_ldpc_eco,bench_codeword_cycles,2109
+gateway_ldpc_eco,bench_decode_latency_cycles,2113
+gateway_ldpc_eco,bench_lanes,64
+gateway_ldpc_eco,bench_layer_latency_cycles,39
+gateway_ldpc_eco,cell_area_um2,17209.5
+gateway_ldpc_eco,codeword_lane_cycles,134976
+gateway_ldpc_eco,core_area_um2,33872.3
+gateway_ldpc_eco,decode_latency_lane_cycles,135232
+gateway_ldpc_eco,die_area_um2,34721.4
+gateway_ldpc_eco,excepted_endpoints,0
+gateway_ldpc_eco,exceptions,1
+gateway_ldpc_eco,hold_slack_ns,0.007118
+gateway_ldpc_eco,layer_latency_lane_cycles,2496
+gateway_ldpc_eco,period_ns,0.709
+gateway_ldpc_eco,power_mw,258.534
+gateway_ldpc_eco,setup_slack_ns,0.053169
+gateway_ldpc_eco,synth_cells,99302
+gateway_ldpc_eco,timed_endpoints,137413
+gateway_ldpc_eco,wire_length_um,895713
