@@ -1,6 +1,6 @@
 --- a/Makefile
 +++ b/Makefile
-@@ -114,13 +114,19 @@
+@@ -114,13 +114,20 @@
  	@python3 flow/gds.py --def $(B)/final/$(DESIGN).def --out $@ > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
  
  # Hand-off views, one session a corner
@@ -14,14 +14,15 @@
  	@echo "views at $*, log in $(LOGS)/views_$*.log"
  	@VIEW_CORNER=$(shell echo $* | tr a-z A-Z) $(call run_layout,flow/write_views.tcl) > $(LOGS)/views_$*.log 2>&1 || { tail -20 $(LOGS)/views_$*.log; exit 1; }
 +# Models of the shift mode, in which scan_en has arcs, on the parasitics that
-+# the functional view of the same corner wrote
-+$(B)/views/$(DESIGN)_shift_%.lib: $(B)/views/$(DESIGN)_%.lib
++# the functional view of the same corner wrote. A static pattern, so that the
++# corner rule above never takes these names.
++$(MODE_MODELS): $(B)/views/$(DESIGN)_shift_%.lib: $(B)/views/$(DESIGN)_%.lib
 +	@echo "shift-mode view at $*, log in $(LOGS)/views_shift_$*.log"
 +	@VIEW_CORNER=$(shell echo $* | tr a-z A-Z) VIEW_MODE=shift $(call run_layout,flow/write_views.tcl) > $(LOGS)/views_shift_$*.log 2>&1 || { tail -20 $(LOGS)/views_shift_$*.log; exit 1; }
  $(B)/views/$(DESIGN)_%.spef $(B)/reports/clock_latency_%.txt: $(B)/views/$(DESIGN)_%.lib
  	@test -f $@
  $(B)/views/$(DESIGN).lef $(B)/views/$(DESIGN).v: $(B)/views/$(DESIGN)_ss.lib
-@@ -142,12 +148,12 @@
+@@ -142,12 +149,12 @@
  SDC_EDIT ?=
  ABSTRACT_LEF ?= $(B)/views/$(DESIGN).lef
  MODEL_CHECK_DIR = $(B)/views_check
@@ -37,7 +38,7 @@
  			|| { echo "views check: FAIL, $(MODEL_EDIT) wrote no model"; exit 1; }; \
  	done
  	@for mode in $(if $(SDC_EDIT),$(VIEW_MODES)); do \
-@@ -157,7 +163,7 @@
+@@ -157,7 +164,7 @@
  		set -- $$(echo $$run | tr - ' '); \
  		log=$(LOGS)/views_check_$$run.log; \
  		CHECK_CORNER=$$1 CHECK_SIDE=$$2 CHECK_MODE=$$3 CHECK_DIR=$(MODEL_CHECK_DIR) \
