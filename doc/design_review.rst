@@ -136,7 +136,7 @@ ECO 1 times ``scan_en`` in the ``shift`` mode and adds two delay cells on its tr
 Checks that need a layout
 -------------------------
 
-Three rules of the plan can only be judged on a layout. The landing checks (``make ci``) judge each of them on the routed database that the flow builds at full size, and run 018 is the latest such run.
+Three rules of the plan can only be judged on a layout. The landing checks (``make ci``) judge each of them on the routed database that the flow builds at full size, and ``make signoff`` judges them again on the ECO's database. Run 021 is the latest such run.
 
 .. list-table::
    :header-rows: 1
@@ -152,8 +152,8 @@ Three rules of the plan can only be judged on a layout. The landing checks (``ma
      - ``scripts/check_layout.py``: reserved tracks (1,376 of 4,118), no supply or signal shape in the bands
      - ``make ci-flow`` in ``make ci``
    * - scan shifts through the clock-gated registers
-     - ``make scan-shift``: all 16 chains of the routed netlist, with the nine gates opened by ``scan_en``, shifted bit by bit in simulation
-     - ``make own-checks`` in ``make ci``
+     - ``make scan-shift``: all 16 chains of the routed netlist, with the nine gates opened by ``scan_en``, shifted bit by bit in simulation; ``make scan-capture`` on the ECO's netlist captures through each gate
+     - ``make own-checks`` in ``make ci``, ``make eco-own-checks`` in ``make signoff``
 
 Weaknesses found later
 ----------------------

@@ -127,7 +127,8 @@ all three corners.
 Capture with delays
 -------------------
 
-``make eco-capture-timed`` ran the capture test on the ECO's netlist with an
+``make scan-capture-timed`` in the ECO's copy (the target ``make eco-capture-timed``)
+ran the capture test on the ECO's netlist with an
 SDF of the routed database (the kit's cell models with their timing checks),
 the test pins changing 0 ns and 1.6 ns after the mean clock arrival at the scan
 flops, two patterns at each edge. At SS the clock reached the scan flops at
