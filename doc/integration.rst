@@ -3,27 +3,28 @@ Gateway-LDPC integration notes
 
 Gateway-LDPC is one LDPC decoder engine of the 100G coherent access DSP, delivered as a flat hard macro in ASAP7 that runs at 1.41 GHz. The DSP places 96 copies in its engine array after the demapper. Each copy takes channel LLRs on its west edge, returns decoded bits on its east edge and has its test pins on the south edge. These notes are for the owner of the DSP's top level. The behaviour at the ports is specified in ``doc/interface.rst``, and the design, floorplan and clocking in ``doc/specification.rst``.
 
-The layout figures below come from run 018, in which ``make signoff`` built commit 3d30c1f from a fresh clone, and the sign-off figures from run 019, the release run on that same build. The RTL is frozen at commit 917d1bb.
+This is release 1.1: the routed database of release 1.0 with one ECO, which times ``scan_en`` through the handover between shift and capture (``eco/README.rst``). The layout figures below come from run 021, in which ``make signoff`` built commit 94a4574 from a fresh clone, and the sign-off figures from run 022, the release run on that same build. The RTL is frozen at commit 917d1bb and is the same in both releases.
 
 Hand-off
 --------
 
-``make views`` writes every view from the final routed database, the one that ``make signoff`` signs off, in one build. Each Liberty and SPEF corner is written in a session of its own:
+``make eco-views`` writes every view from the ECO's routed database, the one that ``make signoff`` signs off, in one build. Each Liberty and SPEF corner is written in a session of its own:
 
-=============  ===================================================  =========================================================================
-view           file                                                 content
-=============  ===================================================  =========================================================================
-layout         ``build/views/gateway_ldpc.gds``                     the engine with the kit's cells merged
-abstract       ``build/views/gateway_ldpc.lef``                     outline, pins, power pins and obstructions, with the M7 bands left open
-netlist        ``build/views/gateway_ldpc.v``                       routed Verilog netlist with the scan chains, without taps and fill
-constraints    ``build/views/func.sdc``, ``build/views/shift.sdc``  the engine's two modes, with the port budgets as plain numbers
-timing models  ``build/views/gateway_ldpc_{ss,tt,ff}.lib``          Liberty at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
-parasitics     ``build/views/gateway_ldpc_{ss,tt,ff}.spef``         extracted wires, one file per corner
-=============  ===================================================  =========================================================================
+==================  ===========================================================  =========================================================================
+view                file                                                         content
+==================  ===========================================================  =========================================================================
+layout              ``build/eco/views/gateway_ldpc.gds``                         the engine with the kit's cells merged
+abstract            ``build/eco/views/gateway_ldpc.lef``                         outline, pins, power pins and obstructions, with the M7 bands left open
+netlist             ``build/eco/views/gateway_ldpc.v``                           routed Verilog netlist with the scan chains, without taps and fill
+constraints         ``build/eco/views/func.sdc``, ``build/eco/views/shift.sdc``  the engine's two modes, with the port budgets as plain numbers
+timing models       ``build/eco/views/gateway_ldpc_{ss,tt,ff}.lib``              Liberty of the ``func`` mode at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
+shift-mode models   ``build/eco/views/gateway_ldpc_shift_{ss,tt,ff}.lib``        Liberty of the ``shift`` mode, with the arcs of ``scan_en``
+parasitics          ``build/eco/views/gateway_ldpc_{ss,tt,ff}.spef``             extracted wires, one file per corner
+==================  ===========================================================  =========================================================================
 
 The specification, the interface and the Python model in ``model/`` go with them. The model is the bit-exact reference for the engine's output. The kit provides no layout for its three SRAM macros, so their cells stay empty in the GDS, placed under their own names.
 
-To build the views from a clean checkout, run ``make signoff``, which builds every stage, the GDS and the views, checks the views (``make views-check``) and then signs the layout off. ``make views views-check`` alone builds and checks them without the sign-off. Every stage is rebuilt when the content of its inputs changes, so the views and the signed-off database always come from the same build.
+To build the views from a clean checkout, run ``make signoff``, which builds every stage of release 1.0, applies the ECO, writes the GDS and the views from the ECO's database, checks the views (``make eco-views-check``) and then signs the layout off. ``make eco-views eco-views-check`` alone builds and checks them without the sign-off. Every stage is rebuilt when the content of its inputs changes, so the views and the signed-off database always come from the same build. Release 1.0's views are still built by ``make views`` in ``build/views``.
 
 Outline and pins
 ----------------
@@ -48,14 +49,14 @@ The engine's signals use M1 to M7, and M8 and M9 carry its supply mesh. A third 
 
 The bands are not symmetric about the engine's middle. A copy placed in MY would have them in other places, so the array should place every copy in R0, or the buses must follow each orientation's bands.
 
-The abstract LEF obstructs only the engine's own shapes on M7, and ``make views-check`` holds it to the bands: in run 018 none of its 4,515 M7 shapes lies inside a band. The layout check of every landing holds the routed layout's own wires out of the bands too.
+The abstract LEF obstructs only the engine's own shapes on M7, and ``make eco-views-check`` holds it to the bands: in run 021 none of its 4,515 M7 shapes lies inside a band. The layout check of every landing holds the routed layout's own wires out of the bands too.
 
 Power
 -----
 
 VDD and VSS reach the engine only through its M9 pins, vertical stripes of 1.6 um with one VDD and one VSS stripe every 12.288 um. The top's grid should join every stripe from above, since the engine's drop is measured with all of them as sources. Inside, M8 straps every 5.4 um, M5 straps every 6.144 um and the M1 and M2 rails carry the supply to the cells and macros.
 
-The engine is designed to a static drop of 3% on each rail, which sign-off measures from the M9 pins taken as ideal sources, with the cells' power from the workload run. In the DSP, the drop across the top's grid up to those pins adds to the engine's own. The DSP's limit must therefore be divided between the levels, and the engine's 3% is its part, not the whole. The engine's own drop is 2.20% (15.4 mV) in run 019.
+The engine is designed to a static drop of 3% on each rail, which sign-off measures from the M9 pins taken as ideal sources, with the cells' power from the workload run. In the DSP, the drop across the top's grid up to those pins adds to the engine's own. The DSP's limit must therefore be divided between the levels, and the engine's 3% is its part, not the whole. The engine's own drop is 2.20% (15.4 mV) in run 022.
 
 Sign-off's power figure is taken at TT on the routed netlist with its extracted wires, from a simulation of the workload (codewords back to back, slip on) at the 709 ps period. Its parts rest on different models:
 
@@ -65,7 +66,7 @@ part                                       one engine  96 engines  basis
 standard cells, clock tree included        87.7 mW     8.42 W      the kit's Liberty at TT with the workload's activity
 SRAM macros, their Liberty                 140.3 mW    13.47 W     the kit's typical-only SRAM views, so an estimate
 SRAM macros, the specification's addition  30.5 mW     2.93 W      1.5 mW per two-port and 2.5 mW per single-port macro, which sign-off adds to each instance
-all                                        258.5 mW    24.8 W      sign-off's ``power_mw``, run 019
+all                                        258.5 mW    24.8 W      sign-off's ``power_mw``, run 022
 =========================================  ==========  ==========  ==========================================================================================
 
 The engine's total is therefore an estimate. Most of it rests on the kit's SRAM views, which are typical-only abstracts and not characterized memories. Leakage is 2.7 mW of it at TT, and about seven times that at SS. The static drop above is computed from the same instance powers.
@@ -79,10 +80,10 @@ Clock
 mode         period    use
 ===========  ========  ==========================================================
 ``func``     709 ps    decoding and scan capture, timed at SS, 0.63 V and 100 C
-``shift``    4.0 ns    scan shift
+``shift``    4.0 ns    scan shift and capture, with the ``scan_en`` handover
 ===========  ========  ==========================================================
 
-The engine's constraints carry 25 ps of setup and 8 ps of hold uncertainty, which must cover the clock's jitter at the pin. The engine builds its own clock tree from the pin, and the timing models include its insertion delay. The mean clock arrival at the engine's registers, with the extracted wires of run 018 and a BUFx2 driving the pin, is:
+The engine's constraints carry 25 ps of setup and 8 ps of hold uncertainty, which must cover the clock's jitter at the pin. The engine builds its own clock tree from the pin, and the timing models include its insertion delay. The mean clock arrival at the engine's registers, with the extracted wires of run 021 and a BUFx2 driving the pin, is:
 
 ======  ================
 corner  insertion delay
@@ -135,34 +136,40 @@ ports                                                                  direction
 ``out_valid``, ``out_type``, ``out_last``, ``out_data``, ``scan_out``  out        320 ps             1.6 ns
 ``in_ready``                                                           out        355 ps             1.6 ns
 ``out_ready``                                                          in         355 ps             1.6 ns
-``scan_en``                                                            in         held at 0          held at 1
+``scan_en``                                                            in         held at 0          1.6 ns
 =====================================================================  =========  =================  ==================
 
 ``in_ready`` is driven by a register and ``out_ready`` goes only to registers. ``out_data`` passes a multiplexer after its registers.
 
-The handed-over SDC files stand alone. They give the clock, the derates, the case setting of ``scan_en``, the driving cell and load, and every port delay as a number relative to the clock at the pin: the budget plus the clock arrival at one register near the mean at SS, early or late as each check takes it. A comment in each file names that register, its arrivals and the mean latency of each corner. The numbers are for SS. At TT or FF every delay moves by the change in latency from SS, 73.2 ps and 114.6 ps earlier. Output delays also carry the timer's clock reconvergence credit against that register, so a few scan outputs have numbers of their own. ``make views-check`` reads them on the final database at SS and holds every port's setup and hold slack to the project's own constraints within 3 ps. The project's own ``constraints/`` compute the same budgets with a helper of the sign-off installation, and they are not handed over.
+The handed-over SDC files stand alone. They give the clock, the derates, the case setting of ``scan_en`` in ``func``, the driving cell and load, and every port delay as a number relative to the clock at the pin: the budget plus the clock arrival at one register near the mean at SS, early or late as each check takes it. A comment in each file names that register, its arrivals and the mean latency of each corner. The numbers are for SS. At TT or FF every delay moves by the change in latency from SS, 73.2 ps and 114.6 ps earlier. Output delays also carry the timer's clock reconvergence credit against that register, so a few scan outputs have numbers of their own. ``make eco-views-check`` reads them on the final database at SS and holds every port's setup and hold slack to the project's own constraints within 3 ps. The project's own ``constraints/`` compute the same budgets with a helper of the sign-off installation, and they are not handed over.
 
 Scan
 ----
 
 Every register of the engine is a scan flop, 26,706 of them, in 16 chains of 1,669 or 1,670 flops. The SRAM macros and the nine clock gates are not scanned. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and its order is that of the routed netlist. The chains are stitched by place after placement and again in clock-leaf order after the clock tree.
 
-To shift, the tester or the top's test controller:
+The test controller drives ``scan_en`` from a register on the shift clock, and the ``shift`` mode times it like the other test pins, at every scan flop and at the test enables of the nine clock gates. A test runs as follows:
 
-1. sets ``scan_en`` to 1 while the clock is stopped,
-2. clocks ``clk`` at 4.0 ns or slower for as many cycles as the longest chain has flops,
-3. sets ``scan_en`` to 0, again with the clock stopped, and gives the capture edges at the ``func`` period.
+1. ``scan_en`` rises 0 to 1.6 ns after an edge of ``clk``, and the next edge comes at least 4.0 ns after that edge,
+2. the chains shift at 4.0 ns or slower for as many cycles as the longest chain has flops,
+3. ``scan_en`` falls 0 to 1.6 ns after the last shift edge, and the first capture edge comes at least 4.0 ns after that edge,
+4. further capture edges may come at the ``func`` period while ``scan_en`` stays at 0,
+5. ``scan_en`` rises 0 to 1.6 ns after the last capture edge, and the first unload edge comes at least 4.0 ns after it.
+
+Each change of ``scan_en`` therefore lies inside a clock period of the ``shift`` mode. From the port, a change settles at every scan flop and gate within 1.60 ns at SS (sign-off, run 021), and the shift mode's worst slack on ``scan_en`` is +498.7 ps for setup at SS and +32.0 ps for hold at FF. A first capture edge at the ``func`` period right after ``scan_en`` falls would miss setup at the slip clock gate by over a nanosecond, so launch-off-shift patterns are not supported. With the clock stopped, ``scan_en`` may change at any time after the last edge, provided the next edge comes at least 2.4 ns after the change.
 
 The clock gates pass the clock while ``scan_en`` is 1 and follow their own enables, which are scan flops, during capture. ``rst_n`` has no effect while shifting, because every flop then loads its scan input.
 
 The scan flop (SDFH) has only an inverted output, so every flop of a chain passes on the inverse of what it holds. Patterns must allow for that. The value that reaches a flop has been inverted once for each flop before it, and a chain of odd length returns its input inverted, one of even length unchanged. Chains 7 and 15 have 1,670 flops and return their input unchanged, and the other 14 chains have 1,669 and invert it.
 
-Both SDC files hold ``scan_en`` by case analysis, so neither mode times the paths from the ``scan_en`` port to the 26,706 scan-enable pins and the nine gates. That is why the steps above change ``scan_en`` only while the clock is stopped. Its buffer tree is built in placement, and its delay is not reported.
+Release 1.0 held ``scan_en`` by case analysis in both modes and asked that it change only with the clock stopped. Release 1.1 times it in ``shift`` and holds it at 0 in ``func`` only. Two delay cells between the port and the root of its buffer tree give the hold margin (``eco/README.rst``).
 
 Timing models and simulation
 ----------------------------
 
-The Liberty views are written from the engine's own final database with its extracted parasitics, one corner per session. With several corners loaded in one session, every view would get the slow clock-to-output. The views are also written from constraints without the driving cell at the clock port, since the top gives its own. ``make views-check`` reads each corner's model as a cell of a small top with the handed-over SDC's budgets and holds the setup and hold at every input and the clock-to-output at every output to the engine's own timing on its extracted layout, within 3 ps. In run 018 every arc was there and the largest difference was 1.4 ps (hold at ``in_type[1]``, FF).
+The Liberty views are written from the engine's own final database with its extracted parasitics, one corner per session. With several corners loaded in one session, every view would get the slow clock-to-output. The views are also written from constraints without the driving cell at the clock port, since the top gives its own. ``make eco-views-check`` reads each corner's model as a cell of a small top with the handed-over SDC's budgets and holds the setup and hold at every input and the clock-to-output at every output to the engine's own timing on its extracted layout, within 3 ps. In run 021 every arc of both modes was there and the largest difference was 1.4 ps (hold at ``in_type[1]``, FF), and 0.05 ps on ``scan_en``.
+
+The functional models hold ``scan_en`` at 0 and have no arc on it. The shift-mode models are written from the ``shift`` constraints, so they carry the setup and hold arcs of ``scan_en`` as well, and the top should read them in its own shift mode.
 
 The model's delay arcs carry no derate, while its setup and hold arcs already hold the engine's own derates. The top must therefore derate the engine's instance like any other cell.
 
@@ -173,14 +180,14 @@ To simulate the engine in the DSP's RTL, use ``rtl/files.f`` with the project's 
 Cells and throughput
 --------------------
 
-The routed engine has 110,726 cells besides taps and fill. SLVT cells are 10.81% of them (the limit is 32%, for the leakage of 96 engines), the rest LVT. No register drives more than 32 sinks.
+The routed engine has 110,728 cells besides taps and fill, the two delay cells of the ECO included. SLVT cells are 10.81% of them (the limit is 32%, for the leakage of 96 engines), the rest LVT. No register drives more than 32 sinks.
 
-The engine takes a codeword every 2,109 cycles at 64 lanes, 1.495 us at 709 ps. That is 1.37 Gb/s of payload (2,048 information bits a codeword) for one engine and 131.5 Gb/s for 96 engines. The last input beat of a codeword is followed by its first output beat after 2,113 cycles (run 019's bench).
+The engine takes a codeword every 2,109 cycles at 64 lanes, 1.495 us at 709 ps. That is 1.37 Gb/s of payload (2,048 information bits a codeword) for one engine and 131.5 Gb/s for 96 engines. The last input beat of a codeword is followed by its first output beat after 2,113 cycles (run 022's bench).
 
 Known limits
 ------------
 
 - Slip recovery. The slip node recovers codewords in which a few columns slip. With transient slips of one to three columns it still lost 11.8% of 2,000 codewords at 15 dB and 20.6% at 17 dB, mostly from half turns (run M02), and it cannot recover a codeword in which most columns are slipped (run M01).
 - Equivalence. The routed netlist is proved equal to the RTL only from power-ups in which every register copy of placement holds its original's value. Five copies behind the slip clock gate can keep a different power-up value until the gate first opens, and such power-ups are outside the proof.
-- DRC. Sign-off's DRC deck judged 76 of the die's 378 windows of 10 um in run 019. The windows outside that draw were not judged.
-- The views have not been read by a top-level flow, and the scan-enable tree's delay is not reported.
+- DRC. Sign-off's DRC deck judged 76 of the die's 378 windows of 10 um in run 022. The windows outside that draw were not judged.
+- The views have not been read by a top-level flow.

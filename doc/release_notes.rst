@@ -1,13 +1,60 @@
 Gateway-LDPC release notes
 ==========================
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0's routed database with ECO 1, built and signed off from commit 94a4574. The ``shift`` mode now times ``scan_en`` like the other test pins, so the DSP's test controller may drive it from a register on the running shift clock. In 1.0 it had to change with the clock stopped. The RTL, the constraints and the flow scripts of 1.0 are unchanged.
+
+What changed
+~~~~~~~~~~~~
+
+- Two delay cells (HB4xp67_ASAP7_75t_L) sit between the ``scan_en`` port and its two first loads, the root buffer of its tree and one scan flop. No other cell moved, and only the ``scan_en`` net and the two new nets were routed again (``eco/scan_en_delay.tcl``, run 020).
+- ``constraints/shift.sdc`` no longer holds ``scan_en`` at 1 (``eco/shift_sdc.patch``, applied to a copy). The hand-off ``shift.sdc`` gives ``scan_en`` its numbers like the other inputs.
+- The views add a Liberty model per corner for the ``shift`` mode (``gateway_ldpc_shift_{ss,tt,ff}.lib``), which carries the arcs of ``scan_en``. The ``func`` models are as before.
+- A scan capture test compares every scan flop after capture with the RTL from the same state, through all nine clock gates (``make scan-capture``), and it was also run with the routed delays at SS and FF (``make eco-capture-timed``).
+- ``make signoff`` and ``make release`` judge release 1.1 with ``signoff/gateway_ldpc_eco.toml``, whose ``[frozen]`` table holds ports, pins, pin order, outline, clock tree, logic and placement to the routed 1.0 DEF. ``make signoff-1.0`` and ``make release-1.0`` still judge 1.0.
+
+Views
+~~~~~
+
+The views of 1.1 are built in ``build/eco/views/`` by ``make eco-views``, with the same files as 1.0 plus the three shift-mode models, and ``make eco-views-check`` holds both modes' models to the ECO's layout at SS, TT and FF.
+
+Sign-off
+~~~~~~~~
+
+``make signoff`` ran once from a fresh clone of commit 94a4574 with an empty build folder (run 021), and ``make release`` then passed with nothing open on the same build (run 022).
+
+============================  ======================  =================================
+figure                        release 1.0 (run 019)   release 1.1 (run 022)
+============================  ======================  =================================
+setup at SS, ``func``         +53.2 ps                +53.2 ps
+hold at FF, both modes        +7.1 ps                 +7.1 ps
+hold from ``scan_en`` at FF   not timed               +32.0 ps
+setup from ``scan_en`` at SS  not timed               +498.7 ps
+clock at the registers        18.2 ps skew, 282.0 ps  18.2 ps skew, 282.0 ps
+static IR drop                2.20% (15.4 mV)         2.20% (15.4 mV)
+power at TT, workload         258.5 mW, an estimate   258.5 mW, an estimate
+cells                         110,726 routed          110,728 routed
+frozen figures                none                    2 added, 0 moved, 3 nets rerouted
+============================  ======================  =================================
+
+Weaknesses and misses
+~~~~~~~~~~~~~~~~~~~~~
+
+Those of 1.0 below stand, except that ``scan_en`` is now timed. Added or changed in 1.1:
+
+- Each change of ``scan_en`` must lie inside a clock period of 4.0 ns or more. Capture edges at the ``func`` period are timed only while ``scan_en`` stays at 0, so launch-off-shift patterns are not supported (``doc/design_review.rst``, E1).
+- The timed capture ran two patterns at each edge of the shift budget, at SS and FF, with the kit's RVT cell models renamed to the thresholds in use. Their timing checks are the RVT cells', not those of the LVT and SLVT cells in the netlist, and the simulator relaxed 25,961 pairs of negative timing-check limits that cannot both hold. Sign-off's timing is the measure of the margins.
+- The clock-tree check of the own checks reads the clock tree stage's database of 1.0, which the ECO leaves unchanged. The ``[frozen]`` check holds the routed tree to it.
+
 Release 1.0
 -----------
 
-Release 1.0 is the Gateway-LDPC engine whose layout, views and sign-off come from commit 3d30c1f: one flat hard macro in ASAP7 that decodes the rate-0.8 quasi-cyclic code of 2,560 bits in exactly 12 layered iterations at 1.41 GHz, with 64 check-node lanes, 19 SRAM macros and a four-state slip node per column. Later commits change documents and run records only. It is signed off.
+Release 1.0 is the Gateway-LDPC engine whose layout, views and sign-off come from commit 3d30c1f: one flat hard macro in ASAP7 that decodes the rate-0.8 quasi-cyclic code of 2,560 bits in exactly 12 layered iterations at 1.41 GHz, with 64 check-node lanes, 19 SRAM macros and a four-state slip node per column. It was signed off at that commit (runs 018 and 019), and ``make signoff-1.0`` still judges it.
 
 Contents
---------
+~~~~~~~~
 
 =====================  ==================================================================================
 part                   where
@@ -27,9 +74,9 @@ run records            ``runs/``, the table of runs and a record of each run tha
 =====================  ==================================================================================
 
 Views
------
+~~~~~
 
-The views are built, not committed. ``make signoff`` builds them from the database that it signs off, and ``make views`` builds them alone:
+The views are built, not committed. ``make signoff-1.0`` builds them from the database that it signs off, and ``make views`` builds them alone:
 
 =============  ===========================================================
 view           file
@@ -45,7 +92,7 @@ SDC            ``build/views/func.sdc``, ``build/views/shift.sdc``
 Each Liberty and SPEF corner is written in a session of its own, from constraints without the clock port's driving cell. The SDC files give the port budgets as plain numbers resolved on the final database, so they need nothing of the project's installation. ``make views-check`` holds each Liberty model to the extracted layout, each SDC to the project's own constraints and the LEF to the M7 bands (run 016, and run 018 on the released layout).
 
 Sign-off
---------
+~~~~~~~~
 
 ``make signoff`` ran once from a fresh clone of commit 3d30c1f with an empty build folder. It built every stage, the GDS and the views, passed ``make views-check`` (every model arc within 1.4 ps of the layout), the whole sign-off (SIGNOFF PASS, 29 checks), the seven own checks and equivalence, in 90.5 minutes (run 018). ``make release`` then ran the release bars on the same build and ended in SIGNOFF PASS with nothing open (run 019). ``signoff/pending`` is empty.
 
@@ -64,7 +111,7 @@ cells                           110,726 routed, 10.81% SLVT
 ==============================  ==========================================
 
 Changes since the first whole sign-off (run 014)
-------------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The SRAM clocks lead the registers by 60 ps at FF, and the scan chains are stitched again in clock-leaf order after the clock tree. Routing now needs 2,348 hold cells in place of 11,540, the routed engine has 110,726 cells in place of 120,213, and setup at SS rose from +27.0 to +53.2 ps (run 017).
 - The hand-off SDC stands alone, and the timing models are checked against the layout (run 016).
@@ -73,7 +120,7 @@ Changes since the first whole sign-off (run 014)
 - ``make signoff`` and ``make release`` build and judge the engine from a clean checkout.
 
 Weaknesses and misses
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 - Equivalence covers only power-ups in which every register copy of placement holds its original's value. Five copies behind the slip clock gate keep a different value until the gate first opens (run 013).
 - The mutant that holds a two-port wrapper's read register enabled survives. It is equivalent at the ports, because the lanes read a wrapper's data only in the cycle after its read, and no formal proof of that was run (``doc/design_review.rst``).
@@ -83,7 +130,7 @@ Weaknesses and misses
 - The handed-over SDC numbers are resolved at SS. At TT and FF every delay moves by the change in clock latency, which the files name, and no file is written or checked at those corners.
 - DRC judged 76 of the die's 378 windows in run 019, and the rest were not judged.
 - Sign-off's rtl check is not a full proof. 10 of 84,149 compare points, in the packer's syndrome counter, rest on 20,000 random cycles. The project's ``make equiv`` proves the routed netlist through synthesis.
-- ``scan_en`` is held constant in both modes, so the shift-to-capture handover is not timed, and ``scan_en`` must change only while the clock is stopped (``doc/design_review.rst``, C4).
+- ``scan_en`` is held constant in both modes, so the shift-to-capture handover is not timed, and ``scan_en`` must change only while the clock is stopped (``doc/design_review.rst``, C4). Release 1.1 removes this limit.
 - The clock tree stage measures the mean register arrival before the SRAM taps, so its log overstates the SRAM lead by 9 to 14 ps (C2).
 - The views have not been read by a top-level flow, and the delay of the scan-enable tree is not reported.
 - The engine has 110,726 routed cells against the planned 80,000 (``doc/specification.rst``, Size).

@@ -20,3 +20,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 019-release,3d30c1f,release,53.2,0.0,7.1,16,0,17209.3,110726
 020-eco-scan-enable-timing,6703793,eco route,50.8,0.0,7.3,16,0,17209.5,110728
 021-make-signoff-release-1-1,94a4574,signoff,53.2,0.0,7.1,16,0,17209.5,110728
+022-release-1-1,94a4574,release,53.2,0.0,7.1,16,0,17209.5,110728
