@@ -56,7 +56,8 @@ set_design_rules -same_polarity
 # Constraints
 read_sdc -read_dir /opt/signoff $sdc_file
 
-synthesize -effort medium
+# Effort: medium for the 1.41 GHz part; a speed grade may set SYNTH_EFFORT.
+synthesize -effort [expr {[info exists env(SYNTH_EFFORT)] ? $env(SYNTH_EFFORT) : "medium"}]
 
 file mkdir $report_dir
 report_results > $report_dir/synth_results.txt

@@ -20,3 +20,6 @@ TOOL_SCRIPTS = tools/tools.mk tools/synth.tcl
 
 # $(call run_simulation,threads,top module,files and plusargs,optional file list)
 run_simulation = $(SIM_TOOL) sim --threads $(1) --build-threads $(1) --timescale 1ns/1ps --top $(2) $(3) $(if $(4),-f $(4))
+
+# Late-path breakdown for flow/timing_ends.tcl
+PATH_BREAKDOWN = tools/path_breakdown.tcl
