@@ -1,7 +1,21 @@
 # gateway_ldpc functional mode (times in ps, loads in fF)
 
+# Period and port budgets
+# The 1.41 GHz part's numbers, unless a speed grade sets its own as Tcl or
+# environment variables of the same names. Port budgets are those outside the
+# block, counted from the mean clock arrival at the registers.
+foreach {name value} {
+    CLOCK_PERIOD_PS 709
+    DATA_INPUT_PS 285
+    DATA_OUTPUT_PS 320
+    READY_PS 355
+} {
+    if {[info exists ::$name]} continue
+    set ::$name [expr {[info exists ::env($name)] ? $::env($name) : $value}]
+}
+
 # Clock
-create_clock -name clk -period 709 [get_ports clk]
+create_clock -name clk -period $::CLOCK_PERIOD_PS [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -27,16 +41,16 @@ set outside [at_mean_arrival clk]
 
 # LLR input, reset and test inputs
 set data_inputs [get_ports {rst_n in_valid in_type[*] in_data[*] scan_en scan_in[*]}]
-set_input_delay {*}$outside -max 285 $data_inputs
+set_input_delay {*}$outside -max $::DATA_INPUT_PS $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
 
 # Output stream and test outputs
 set data_outputs [get_ports {out_valid out_type[*] out_last out_data[*] scan_out[*]}]
-set_output_delay {*}$outside -max 320 $data_outputs
+set_output_delay {*}$outside -max $::DATA_OUTPUT_PS $data_outputs
 set_output_delay {*}$outside -min 0 $data_outputs
 
 # Ready signals
-set_input_delay {*}$outside -max 355 [get_ports out_ready]
+set_input_delay {*}$outside -max $::READY_PS [get_ports out_ready]
 set_input_delay {*}$outside -min 0 [get_ports out_ready]
-set_output_delay {*}$outside -max 355 [get_ports in_ready]
+set_output_delay {*}$outside -max $::READY_PS [get_ports in_ready]
 set_output_delay {*}$outside -min 0 [get_ports in_ready]

@@ -4,7 +4,7 @@ source flow/views.tcl
 
 read_db $build_dir/place/gateway_ldpc.odb
 read_timing_views
-read_sdc constraints/func.sdc
+read_functional_constraints
 set_wire_values
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use {DFF*_ASAP7_75t_* SDFL*_ASAP7_75t_* DHLx*_ASAP7_75t_* DLLx*_ASAP7_75t_* ICG*_ASAP7_75t_*}
@@ -139,8 +139,9 @@ source flow/scan_restitch.tcl
 # Port budgets count from the mean register arrival once the tree is built,
 # so the constraints are read again before repair.
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_functional_constraints
 set_propagated_clock [all_clocks]
+add_shift_mode
 estimate_parasitics -placement
 
 # SRAM clocks ahead of the registers
@@ -244,7 +245,7 @@ puts "clock tree: scan_en tree of $scan_depth levels, largest net $scan_fanout p
 # add later. The SRAM inputs need about 50 ps of hold, which repair pads from
 # their own Liberty checks.
 repair_design
-repair_timing -setup -hold -hold_margin 6
+repair_timing -setup -hold -hold_margin 6 {*}[setup_margin_args]
 
 # Hold cells are weak, and some of those at the SRAM write inputs drive
 # 27 fF of wire and pin. A second design repair sizes them for slew and

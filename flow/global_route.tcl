@@ -5,8 +5,9 @@ source flow/views.tcl
 read_db $build_dir/cts/gateway_ldpc.odb
 read_timing_views
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_functional_constraints
 set_propagated_clock [all_clocks]
+add_shift_mode
 set_wire_values
 set_wire_rc -clock -layer M5
 set_dont_use {DFF*_ASAP7_75t_* SDFL*_ASAP7_75t_* DHLx*_ASAP7_75t_* DLLx*_ASAP7_75t_* ICG*_ASAP7_75t_*}
@@ -60,7 +61,7 @@ puts [format "global route: before repair, setup WNS %.1f ps, TNS %.1f ps at SS,
 # Repair on the routed estimates
 global_route -start_incremental
 repair_design
-repair_timing -setup -hold -hold_margin 6
+repair_timing -setup -hold -hold_margin 6 {*}[setup_margin_args]
 repair_design
 repair_timing -hold -hold_margin 6
 detailed_placement

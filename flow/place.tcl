@@ -33,6 +33,14 @@ estimate_parasitics -placement
 # scan_en is held by case analysis, and repairs leave such a port's net alone
 # unless told: it reaches every scan flop and needs its buffer tree.
 repair_design -case_ports
+# Where the flow times the shift mode (FLOW_SHIFT_SDC), scan_en switches there,
+# so it gets a buffer at its port like every other input that switches;
+# buffer_ports left it out, since func holds it by case analysis. The buffer
+# drives the roots of the tree above and any register left on the port net.
+if {[shift_mode_in_flow]} {
+    set port_net [[[ord::get_db_block] findBTerm scan_en] getNet]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$port_net getName] -buffer_name input_scan_en -net_name scan_en_port
+}
 repair_timing -setup
 detailed_placement
 check_placement

@@ -25,7 +25,7 @@ foreach query $queries {
     }]
 }
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_functional_constraints
 foreach query $queries {
     rename $query {}
     rename ::plain_$query $query
@@ -120,6 +120,17 @@ dict set figures hold_wns_ff_ps [format %.1f [worst_slack -min -scene ff]]
 dict set figures hold_tns_ff_ps [format %.1f [total_negative_slack -min -scene ff]]
 report_checks -path_delay max -scenes ss -group_path_count 5 -digits 1 > $reports/route_setup_ss.txt
 report_checks -path_delay min -scenes ff -group_path_count 5 -digits 1 > $reports/route_hold_ff.txt
+
+# The shift mode, where the flow repairs it too (FLOW_SHIFT_SDC)
+if {[shift_mode_in_flow]} {
+    add_shift_mode
+    read_spef -corner shift_ss $reports/route.spef
+    read_spef -corner shift_ff $reports/route.spef
+    dict set figures shift_setup_wns_ss_ps [format %.1f [worst_slack -max -scene shift_ss]]
+    dict set figures shift_hold_wns_ss_ps [format %.1f [worst_slack -min -scene shift_ss]]
+    dict set figures shift_hold_wns_ff_ps [format %.1f [worst_slack -min -scene shift_ff]]
+    report_checks -path_delay min -scenes {shift_ss shift_ff} -group_path_count 5 -digits 1 > $reports/route_shift_hold.txt
+}
 
 # Cells and area, fill and taps aside
 set cells 0

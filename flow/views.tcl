@@ -111,3 +111,41 @@ proc um {dbu} {
 proc dbu {microns} {
     return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
+
+# Setup margin of the repairs before detailed routing
+# With FLOW_SETUP_MARGIN_PS set (a speed grade's flow setting), setup repair at
+# the clock tree and global route aims that far above zero, for what detailed
+# routing takes; without it, at zero, as for the 1.41 GHz part.
+proc setup_margin_args {} {
+    if {[info exists ::env(FLOW_SETUP_MARGIN_PS)] && $::env(FLOW_SETUP_MARGIN_PS) ne ""} {
+        return [list -setup_margin $::env(FLOW_SETUP_MARGIN_PS)]
+    }
+    return {}
+}
+
+# Shift mode in the repair sessions
+# With FLOW_SHIFT_SDC set (a speed grade's flow setting), repairs also time the
+# shift mode from that file, with scan_en timed, at SS and FF, so that the
+# layout gives scan_en its hold margin itself. Without it a session has the
+# functional mode alone, as for the 1.41 GHz part.
+proc shift_mode_in_flow {} {
+    return [expr {[info exists ::env(FLOW_SHIFT_SDC)] && $::env(FLOW_SHIFT_SDC) ne ""}]
+}
+
+# The functional constraints, as the mode func when the shift mode joins
+proc read_functional_constraints {} {
+    if {[shift_mode_in_flow]} {
+        set_mode func
+    }
+    read_sdc constraints/func.sdc
+}
+
+proc add_shift_mode {} {
+    if {![shift_mode_in_flow]} return
+    read_sdc -mode shift $::env(FLOW_SHIFT_SDC)
+    define_scene shift_ss -mode shift -liberty [corner_libraries SS]
+    define_scene shift_ff -mode shift -liberty [corner_libraries FF]
+    set_mode shift
+    set_propagated_clock [all_clocks]
+    set_mode func
+}

@@ -579,6 +579,12 @@ SLACK_LIMITS = [
     ("setup_wns_ss_ps", "slack", "setup/"),
     ("hold_wns_ff_ps", "slack", "hold/"),
 ]
+# The shift mode's figures, where the flow repairs that mode too
+SHIFT_LIMITS = [
+    ("shift_setup_wns_ss_ps", "slack", "setup/shift"),
+    ("shift_hold_wns_ss_ps", "slack", "hold/shift"),
+    ("shift_hold_wns_ff_ps", "slack", "hold/shift"),
+]
 
 
 def read_pending(path):
@@ -603,7 +609,7 @@ def excusing(pending, design, check, item):
     return rows
 
 
-def check_routed(path, pending_path, report):
+def check_routed(path, pending_path, report, design="gateway_ldpc", shift=False):
     figures = {}
     with open(path) as handle:
         for line in handle:
@@ -611,14 +617,14 @@ def check_routed(path, pending_path, report):
             if len(words) == 2:
                 figures[words[0]] = float(words[1])
     pending = read_pending(pending_path) if os.path.exists(pending_path) else []
-    for name, check, item in ROUTED_LIMITS + SLACK_LIMITS:
+    for name, check, item in ROUTED_LIMITS + SLACK_LIMITS + (SHIFT_LIMITS if shift else []):
         label = name.replace("_", " ")
         if name not in figures:
             report.result(label, False, "missing from %s" % path)
             continue
         value = figures[name]
         missed = value < 0 if name.endswith("_ps") else value > 0
-        rows = excusing(pending, "gateway_ldpc", check, item) if missed else []
+        rows = excusing(pending, design, check, item) if missed else []
         detail = ("%.1f ps" % value) if name.endswith("_ps") else "%d" % value
         report.result(label, not missed or bool(rows), detail + (", pending: " + " ".join(rows) if rows else ""))
 
@@ -630,6 +636,8 @@ def main():
     parser.add_argument("--flow", help="folder of the flow's Tcl scripts, with --placed")
     parser.add_argument("--routed", help="figures written by the route checks")
     parser.add_argument("--pending", default="signoff/pending", help="the open items of sign-off")
+    parser.add_argument("--design", default="gateway_ldpc", help="the configuration's name, which pending rows name")
+    parser.add_argument("--shift", action="store_true", help="the routed figures hold the shift mode's slack too")
     parser.add_argument("--lef", help="abstract LEF of the block, held to the M7 bands of the floorplan")
     args = parser.parse_args()
     if not args.placed and not args.lef:
@@ -654,7 +662,7 @@ def main():
         check_layers(placed, args.flow, report)
         check_scan(placed, report)
         if args.routed:
-            check_routed(args.routed, args.pending, report)
+            check_routed(args.routed, args.pending, report, args.design, args.shift)
         checked.append(args.placed)
     if args.lef:
         check_abstract(args.lef, floorplan, report)

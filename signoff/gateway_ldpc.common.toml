@@ -1,5 +1,4 @@
-# Gateway-LDPC engine: what release 1.0 and its ECOs share
-design = "design.json"
+# Gateway-LDPC engine: what release 1.0, its ECOs and the speed grades share
 # The routed block has about 120,000 cells, above the size that the
 # default time-outs were set for.
 patience = 2

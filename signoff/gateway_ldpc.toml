@@ -1,5 +1,6 @@
 # Gateway-LDPC engine, one flat hard macro
 include = ["signoff/gateway_ldpc.limits.toml", "signoff/gateway_ldpc.common.toml"]
+design = "design.json"
 
 [files]
 synth = "build/synth/gateway_ldpc.v"

@@ -1,5 +1,6 @@
 # Gateway-LDPC engine, release 1.1: ECO 1 on the routed database of release 1.0
 include = ["signoff/gateway_ldpc.limits.toml", "signoff/gateway_ldpc.common.toml"]
+design = "design.json"
 
 [files]
 synth = "build/synth/gateway_ldpc.v"
