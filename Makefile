@@ -6,6 +6,17 @@ include checks/checks.mk
 include ci.mk
 
 DESIGN := gateway_ldpc
+
+# Speed grades
+# GRADE=1600 builds the 1.6 GHz grade from the same scripts, with its period,
+# port budgets and flow settings (grades/1600.mk), in its own build folder.
+GRADE ?=
+ifneq ($(GRADE),)
+include grades/$(GRADE).mk
+endif
+GRADE_SETTINGS ?=
+GRADE_INPUTS ?=
+
 FILE_LIST ?= rtl/files.f
 BUILD_DIR ?= build
 THREADS ?= 8
@@ -18,22 +29,23 @@ RTL_SOURCES = $(shell sed -e 's,//.*,,' -e 's,\#.*,,' $(FILE_LIST) 2>/dev/null |
 RTL_HEADERS = $(wildcard $(dir $(FILE_LIST))*.vh $(dir $(FILE_LIST))*.svh)
 
 .DELETE_ON_ERROR:
-.PHONY: signoff release signoff-1.0 release-1.0 all synth floorplan scan power place report check early picture cts global_route route route_checks gds views views-check equiv layout_picture ci-flow clean FORCE
+.PHONY: signoff release signoff-1.0 release-1.0 timing-classes all synth floorplan scan power place report check early picture cts global_route route route_checks gds views views-check equiv layout_picture ci-flow clean FORCE
 all: report check
 
 # Content stamps
 # A stamp is rewritten only when the hash of its inputs changes, and each stage
 # depends on its stamp alone, so it reruns on new content and never on a new
-# date. The previous stage's checkpoint is among the inputs.
+# date. The previous stage's checkpoint is among the inputs, and a grade's
+# settings are part of every stamp.
 # $(call stamp,stamp file,input files,extra text)
 define stamp
 	@mkdir -p $(dir $(1))
-	@{ sha256sum $(2) && echo '$(3)'; } | sha256sum > $(1).new
+	@{ sha256sum $(2) && echo '$(strip $(3) $(GRADE_SETTINGS))'; } | sha256sum > $(1).new
 	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); fi
 endef
 
 # Synthesis
-$(B)/stamps/synth.inputs: FORCE
+$(B)/stamps/synth.inputs: $(GRADE_INPUTS) FORCE
 	$(call stamp,$@,$(FILE_LIST) $(RTL_SOURCES) $(RTL_HEADERS) constraints/func.sdc $(TOOL_SCRIPTS),$(shell $(SYNTH_TOOL) --version))
 
 $(B)/synth/$(DESIGN).v: $(B)/stamps/synth.inputs
@@ -44,7 +56,7 @@ $(B)/synth/$(DESIGN).v: $(B)/stamps/synth.inputs
 synth: $(B)/synth/$(DESIGN).v
 
 # Layout stages, each from the checkpoint of the one before
-LAYOUT_COMMON = flow/views.tcl constraints/func.sdc tools/tools.mk
+LAYOUT_COMMON = flow/views.tcl constraints/func.sdc tools/tools.mk $(GRADE_INPUTS)
 VIEW_CORNERS := ss tt ff
 VIEW_MODES := func shift
 
@@ -180,6 +192,27 @@ $(B)/equiv/passed: $(B)/stamps/equiv.inputs
 	@tail -1 $(LOGS)/equiv.log
 	@touch $@
 
+# Endpoints that miss, grouped by path class, at SS, TT and FF: the final
+# database on its extracted wires, or CLASSES_DB with the SPEF files of
+# CLASSES_SPEF_DIR (SS.spef, TT.spef, FF.spef), under CLASSES_SDC
+CLASSES_DB ?= $(B)/final/$(DESIGN).odb
+CLASSES_SPEF_DIR ?=
+CLASSES_SDC ?= constraints/func.sdc
+CLASSES_OUT ?= $(B)/reports/classes
+CLASSES_BELOW ?= 0
+timing-classes:
+	@rm -rf $(CLASSES_OUT)
+	@mkdir -p $(CLASSES_OUT)
+	@for corner in SS TT FF; do \
+		ENDS_DB=$(CLASSES_DB) ENDS_SPEF=$(if $(CLASSES_SPEF_DIR),$(CLASSES_SPEF_DIR)/$$corner.spef) ENDS_CORNER=$$corner \
+			ENDS_SDC=$(CLASSES_SDC) ENDS_OUT=$(CLASSES_OUT) ENDS_BELOW=$(CLASSES_BELOW) ENDS_BREAKDOWN=$(PATH_BREAKDOWN) \
+			$(call run_layout,flow/timing_ends.tcl) > $(CLASSES_OUT)/ends_$$corner.log 2>&1 \
+			|| { tail -5 $(CLASSES_OUT)/ends_$$corner.log; echo "timing classes: FAIL at $$corner"; exit 1; }; \
+		grep '^ends:' $(CLASSES_OUT)/ends_$$corner.log; \
+	done
+	@python3 scripts/timing_classes.py $(CLASSES_OUT) --breakdown --below $(CLASSES_BELOW) > $(CLASSES_OUT)/classes.txt; \
+		status=$$?; cat $(CLASSES_OUT)/classes.txt; exit $$status
+
 $(B)/reports/place_summary.txt: $(B)/stamps/report.inputs
 	@mkdir -p $(B)/reports
 	@echo "report, log in $(LOGS)/report.log"
@@ -280,3 +313,4 @@ clean:
 	rm -rf $(B)
 
 include eco/eco.mk
+include grades/grades.mk

@@ -1,5 +1,6 @@
-# Landing checks: model and generated files, function checks of sign-off, the flow through
-# routing, the early sign-off and the project's own checks
+# Landing checks: model and generated files, function checks of sign-off, the flows of
+# the 1.41 GHz part and the 1.6 GHz grade through routing, their early sign-off, and the
+# project's own checks
 
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 CI_OUT = $(BUILD_DIR)/ci
@@ -18,8 +19,10 @@ model-check:
 function-check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/signoff_function
 
+# The 1.41 GHz flow with ECO 1 and the 1.6 GHz grade's flow run side by side,
+# each with its own build folder, and each one's output is printed when it ends.
 ci:
 	$(MAKE) model-check
 	$(MAKE) function-check
-	$(MAKE) ci-flow
+	$(MAKE) -j 2 --output-sync=recurse ci-flow ci-flow-1600
 	$(MAKE) own-checks

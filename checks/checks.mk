@@ -40,6 +40,7 @@ CLOCK_LATENCY_LIMIT_PS ?= 355
 # every run of design.json and watches the macros. CORE_EDIT names a sed script that
 # is applied to a copy of the RTL first.
 BENCH_LOG ?=
+CHECK_PERIOD_NS ?= 0.709
 CORE_EDIT ?=
 CORE_DIR = $(CHECKS_DIR)/core
 CORE_RTL = $(if $(CORE_EDIT),$(CORE_DIR)/rtl,rtl)
@@ -131,7 +132,7 @@ layer-latency:
 	logs=""; run=0; \
 	while read -r plusargs; do \
 		run=$$((run + 1)); log=$(CORE_DIR)/run$$run.log; logs="$$logs $$log"; \
-		$(call run_simulation,$(CHECK_THREADS),gateway_ldpc_core_tb,$(CORE_FILES) $$plusargs +period_ns=0.709) < /dev/null > $$log 2>&1 \
+		$(call run_simulation,$(CHECK_THREADS),gateway_ldpc_core_tb,$(CORE_FILES) $$plusargs +period_ns=$(CHECK_PERIOD_NS)) < /dev/null > $$log 2>&1 \
 			|| echo "simulator exit $$? on $$plusargs" >> $$log; \
 	done < $(CORE_DIR)/runs.txt; \
 	python3 checks/layer_latency.py $$logs

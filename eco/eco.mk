@@ -5,7 +5,7 @@
 ECO_DIR := $(B)/eco
 ECO_SOURCE := $(ECO_DIR)/source
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPY := Makefile ci.mk design.json constraints flow checks scripts macros rtl tb tests tools eco
+ECO_COPY := Makefile ci.mk design.json constraints flow checks scripts macros rtl tb tests tools eco grades
 ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_eco.toml
 ECO_SIGNOFF_OUT ?= $(B)/signoff_eco
 ECO_RELEASE_OUT ?= $(B)/signoff_eco_release
