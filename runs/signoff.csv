@@ -18,6 +18,25 @@ gateway_ldpc,setup_slack_ns,0.053169
 gateway_ldpc,synth_cells,99302
 gateway_ldpc,timed_endpoints,110698
 gateway_ldpc,wire_length_um,895712
+gateway_ldpc_1600,bench_codeword_cycles,2109
+gateway_ldpc_1600,bench_decode_latency_cycles,2113
+gateway_ldpc_1600,bench_lanes,64
+gateway_ldpc_1600,bench_layer_latency_cycles,39
+gateway_ldpc_1600,cell_area_um2,17054.5
+gateway_ldpc_1600,codeword_lane_cycles,134976
+gateway_ldpc_1600,core_area_um2,33872.3
+gateway_ldpc_1600,decode_latency_lane_cycles,135232
+gateway_ldpc_1600,die_area_um2,34721.4
+gateway_ldpc_1600,excepted_endpoints,0
+gateway_ldpc_1600,exceptions,1
+gateway_ldpc_1600,hold_slack_ns,0.007627
+gateway_ldpc_1600,layer_latency_lane_cycles,2496
+gateway_ldpc_1600,period_ns,0.625
+gateway_ldpc_1600,power_mw,286
+gateway_ldpc_1600,setup_slack_ns,0.023787
+gateway_ldpc_1600,synth_cells,100524
+gateway_ldpc_1600,timed_endpoints,137068
+gateway_ldpc_1600,wire_length_um,840901
 gateway_ldpc_eco,bench_codeword_cycles,2109
 gateway_ldpc_eco,bench_decode_latency_cycles,2113
 gateway_ldpc_eco,bench_lanes,64
