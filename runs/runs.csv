@@ -21,3 +21,13 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 020-eco-scan-enable-timing,6703793,eco route,50.8,0.0,7.3,16,0,17209.5,110728
 021-make-signoff-release-1-1,94a4574,signoff,53.2,0.0,7.1,16,0,17209.5,110728
 022-release-1-1,94a4574,release,53.2,0.0,7.1,16,0,17209.5,110728
+023-grade-1600-baseline,94a4574,1.1 database at 625 ps,-27.9,-945.9,7.1,16,0,17209.5,110728
+024-grade-1600-first-implementation,b89bfe6 + working tree,route,9.7,0.0,7.4,16,0,17234.5,112030
+025-grade-1600-shift-mode-in-repair,b89bfe6 + working tree,route,2.9,0.0,7.0,15,0,17163.1,112107
+026-grade-1600-effort-and-margin,74d5a30 (not in history) + working tree,route,32.2,0.0,7.7,16,4,17247.6,111520
+027-grade-1600-scan-en-port-buffer,d7bb9df (not in history),route,17.2,0.0,7.1,16,0,17054.5,111120
+029-1-41-ghz-part-unchanged,88bff37 (not in history),1.1 database with the new constraints,53.2,0.0,7.1,16,0,17209.5,110728
+030-make-signoff-1600,88bff37 (not in history),signoff,23.8,0.0,7.6,16,0,17054.5,111120
+031-release-1-2,88bff37 (not in history),release,23.8,0.0,7.6,16,0,17054.5,111120
+032-make-signoff-1600-from-the-landed-commits,bc1fcb8,signoff,23.8,0.0,7.6,16,0,17054.5,111120
+033-release-1-2-from-the-landed-commits,bc1fcb8,release,23.8,0.0,7.6,16,0,17054.5,111120
