@@ -133,6 +133,36 @@ ECO 1 times ``scan_en`` in the ``shift`` mode and adds two delay cells on its tr
      - The scan capture test (``eco/scan_capture.patch``) loads the chains, captures with ``scan_en`` low and compares every flop with the RTL from the same state.
      - ``make scan-capture`` in ``make eco-own-checks`` (run 020)
 
+Closure of grade 1600
+---------------------
+
+The 1.6 GHz grade is a new layout of the same RTL at 625 ps, with ``scan_en`` timed in ``shift`` as in release 1.1 but without an ECO (runs 023 to 027). Its closure showed these faults of the flow:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The flow's repairs timed ``func`` alone, which holds ``scan_en`` at 0, so nothing in the flow padded ``scan_en``. With release 1.1's ``shift`` constraints, one scan flop on the port net missed hold by 52.4 ps at SS and 33.4 ps at FF (run 024): the fault that ECO 1 mended on the 1.0 database.
+     - high
+     - The repair sessions of the clock tree and global route read the ``shift`` constraints as a second mode with scenes at SS and FF (``FLOW_SHIFT_SDC``), so hold repair pads ``scan_en`` like every other path (run 025).
+     - the route checks' shift figures in ``make ci-flow-1600``, which fail on ``tests/cases/checks/route_shift_hold_bad.txt``; sign-off slack in ``shift`` at SS, TT and FF
+   * - G2
+     - ``buffer_ports`` leaves out inputs under case analysis, so ``scan_en`` met its tree's roots and a flop directly. In ``shift`` the port switches, and sign-off's electrical check failed: ``port_buffers: 1 ports meet logic with no buffer or pad between: scan_en`` (run 024).
+     - medium
+     - Where the flow times ``shift``, placement puts a BUFx4 on the port net once the tree is built, so the port meets one cell (run 027).
+     - sign-off electrical (``port_buffers``)
+   * - G3
+     - Detailed routing left four end-of-line keep-out markers on M2 at the pins of two scan flops in the slip node after its second pass (run 026), with the same 16 tracks of global-route overflow as every other run.
+     - medium
+     - None in the flow. The next run placed those cells anew (G2's buffer moved placement) and routed clean; a layout with markers is not taken further.
+     - the route checks' router violations in ``make ci-flow-1600``; sign-off routing and DRC
+
 Checks that need a layout
 -------------------------
 

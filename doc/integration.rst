@@ -1,9 +1,41 @@
 Gateway-LDPC integration notes
 ==============================
 
-Gateway-LDPC is one LDPC decoder engine of the 100G coherent access DSP, delivered as a flat hard macro in ASAP7 that runs at 1.41 GHz. The DSP places 96 copies in its engine array after the demapper. Each copy takes channel LLRs on its west edge, returns decoded bits on its east edge and has its test pins on the south edge. These notes are for the owner of the DSP's top level. The behaviour at the ports is specified in ``doc/interface.rst``, and the design, floorplan and clocking in ``doc/specification.rst``.
+Gateway-LDPC is one LDPC decoder engine of the 100G coherent access DSP, delivered as a flat hard macro in ASAP7 that runs at 1.41 GHz, or at 1.6 GHz in its second grade. The DSP places 96 copies in its engine array after the demapper. Each copy takes channel LLRs on its west edge, returns decoded bits on its east edge and has its test pins on the south edge. These notes are for the owner of the DSP's top level. The behaviour at the ports is specified in ``doc/interface.rst``, and the design, floorplan and clocking in ``doc/specification.rst``.
 
-This is release 1.1: the routed database of release 1.0 with one ECO, which times ``scan_en`` through the handover between shift and capture (``eco/README.rst``). The layout figures below come from run 021, in which ``make signoff`` built commit 94a4574 from a fresh clone, and the sign-off figures from run 022, the release run on that same build. The RTL is frozen at commit 917d1bb and is the same in both releases.
+This is release 1.2. Its 1.41 GHz part is release 1.1, unchanged, and the 1.6 GHz grade has a section of its own below. Release 1.1 is the routed database of release 1.0 with one ECO, which times ``scan_en`` through the handover between shift and capture (``eco/README.rst``). The layout figures below come from run 021, in which ``make signoff`` built commit 94a4574 from a fresh clone, and the sign-off figures from run 022, the release run on that same build. The RTL is frozen at commit 917d1bb and is the same in every release and in both grades.
+
+The 1.6 GHz grade
+-----------------
+
+Release 1.2 adds a 1.6 GHz grade of the same engine: the same RTL, outline, pins, pin order, macro placement and M7 bands, closed at 625 ps at SS. It is a layout of its own, built by ``make signoff-1600`` in ``build/g1600`` from the same scripts with the grade's settings (``grades/``), and its views are written by the same steps into ``build/g1600/views/`` with the same file names. The DSP can place either part at the same pitch. Every section below gives the 1.41 GHz part's figures, and this one gives the grade's. Its figures below come from its release run, run 033, on the build of ``make signoff-1600`` from a fresh clone of commit bc1fcb8 (run 032).
+
+To use the grade, the top changes:
+
+- its clock to 625 ps, with the same 25 ps of setup and 8 ps of hold uncertainty at the pin
+- the budgets of the paths to and from the engine, 252 ps outside on the LLR inputs, ``rst_n`` and the test inputs, 283 ps on the output data and 313 ps on both ready signals (table below), each counted as before from the mean clock arrival at the engine's registers
+- its balance against the grade's clock latency, 289.0 ps at SS against 282.8 ps for the 1.41 GHz part
+- the views: the grade's netlist, Liberty, SPEF, SDC and GDS replace the 1.41 GHz part's; its abstract has the same outline, pins and M7 bands
+- its power grid and budget, for about 1.11 times the power of the 1.41 GHz part
+
+Nothing else changes: the behaviour at the ports and every cycle count are the same, the ``shift`` mode and the scan rules are the same, and ``scan_en`` settles within 0.40 ns at SS instead of 1.60 ns, since the grade's flow times the ``shift`` mode and buffers the port.
+
+==========================================  ==========================  ==========================
+figure                                      1.41 GHz part (run 022)     1.6 GHz grade (run 033)
+==========================================  ==========================  ==========================
+clock period at SS                          709 ps                      625 ps
+setup slack at SS / TT / FF                 +53.2 / +135.1 / +178.9 ps  +23.8 / +104.6 / +144.9 ps
+hold slack at SS / TT / FF, both modes      +20.6 / +11.5 / +7.1 ps     +21.2 / +12.2 / +7.6 ps
+mean clock arrival at SS / TT / FF, views   282.8 / 209.6 / 168.2 ps    289.0 / 214.9 / 172.7 ps
+clock skew at the registers, sign-off       18.2 ps                     16.1 ps
+power at TT with the workload, an estimate  258.5 mW                    286.0 mW
+the same for 96 engines                     24.8 W                      27.5 W
+static IR drop, engine's own                2.20% (15.4 mV)             2.44% (17.1 mV)
+``scan_en`` settling at SS                  1.60 ns                     0.40 ns
+payload per engine                          1.37 Gb/s                   1.55 Gb/s
+==========================================  ==========================  ==========================
+
+The grade's sign-off figures come from run 033 and the latencies from the views of run 032, built from commit bc1fcb8; runs 027, 028, 030 and 031 gave the same on the same layout. Power is taken as for the 1.41 GHz part (Power below), with the workload simulated at 625 ps; its SRAM part rests on the kit's typical-only views, so it is an estimate too. Of the 27.5 mW more, 18.7 mW are the SRAMs', whose power follows the clock, and the standard cells take the rest. The grade's port budgets are in the table of Port budgets below.
 
 Hand-off
 --------
@@ -24,7 +56,7 @@ parasitics          ``build/eco/views/gateway_ldpc_{ss,tt,ff}.spef``            
 
 The specification, the interface and the Python model in ``model/`` go with them. The model is the bit-exact reference for the engine's output. The kit provides no layout for its three SRAM macros, so their cells stay empty in the GDS, placed under their own names.
 
-To build the views from a clean checkout, run ``make signoff``, which builds every stage of release 1.0, applies the ECO, writes the GDS and the views from the ECO's database, checks the views (``make eco-views-check``) and then signs the layout off. ``make eco-views eco-views-check`` alone builds and checks them without the sign-off. Every stage is rebuilt when the content of its inputs changes, so the views and the signed-off database always come from the same build. Release 1.0's views are still built by ``make views`` in ``build/views``.
+To build the views from a clean checkout, run ``make signoff``, which builds every stage of release 1.0, applies the ECO, writes the GDS and the views from the ECO's database, checks the views (``make eco-views-check``) and then signs the layout off. ``make eco-views eco-views-check`` alone builds and checks them without the sign-off. Every stage is rebuilt when the content of its inputs changes, so the views and the signed-off database always come from the same build. Release 1.0's views are still built by ``make views`` in ``build/views``. The 1.6 GHz grade's views, the same files with the shift-mode models, are built by ``make signoff-1600`` (or ``make views-1600 views-check-1600`` alone) in ``build/g1600/views/``.
 
 Outline and pins
 ----------------
@@ -129,19 +161,19 @@ Port budgets
 
 The budgets are the delay outside the engine, from the mean clock arrival at its registers. Every input is taken as driven by a BUFx2_ASAP7_75t_L cell and every output as loaded with 10 fF. The minimum outside delay is 0 on every port.
 
-=====================================================================  =========  =================  ==================
-ports                                                                  direction  ``func``, outside  ``shift``, outside
-=====================================================================  =========  =================  ==================
-``in_valid``, ``in_type``, ``in_data``, ``rst_n``, ``scan_in``         in         285 ps             1.6 ns
-``out_valid``, ``out_type``, ``out_last``, ``out_data``, ``scan_out``  out        320 ps             1.6 ns
-``in_ready``                                                           out        355 ps             1.6 ns
-``out_ready``                                                          in         355 ps             1.6 ns
-``scan_en``                                                            in         held at 0          1.6 ns
-=====================================================================  =========  =================  ==================
+=====================================================================  =========  ==================  =================  ===============
+ports                                                                  direction  ``func``, 1.41 GHz  ``func``, 1.6 GHz  ``shift``, both
+=====================================================================  =========  ==================  =================  ===============
+``in_valid``, ``in_type``, ``in_data``, ``rst_n``, ``scan_in``         in         285 ps              252 ps             1.6 ns
+``out_valid``, ``out_type``, ``out_last``, ``out_data``, ``scan_out``  out        320 ps              283 ps             1.6 ns
+``in_ready``                                                           out        355 ps              313 ps             1.6 ns
+``out_ready``                                                          in         355 ps              313 ps             1.6 ns
+``scan_en``                                                            in         held at 0           held at 0          1.6 ns
+=====================================================================  =========  ==================  =================  ===============
 
 ``in_ready`` is driven by a register and ``out_ready`` goes only to registers. ``out_data`` passes a multiplexer after its registers.
 
-The handed-over SDC files stand alone. They give the clock, the derates, the case setting of ``scan_en`` in ``func``, the driving cell and load, and every port delay as a number relative to the clock at the pin: the budget plus the clock arrival at one register near the mean at SS, early or late as each check takes it. A comment in each file names that register, its arrivals and the mean latency of each corner. The numbers are for SS. At TT or FF every delay moves by the change in latency from SS, 73.2 ps and 114.6 ps earlier. Output delays also carry the timer's clock reconvergence credit against that register, so a few scan outputs have numbers of their own. ``make eco-views-check`` reads them on the final database at SS and holds every port's setup and hold slack to the project's own constraints within 3 ps. The project's own ``constraints/`` compute the same budgets with a helper of the sign-off installation, and they are not handed over.
+The handed-over SDC files stand alone. They give the clock, the derates, the case setting of ``scan_en`` in ``func``, the driving cell and load, and every port delay as a number relative to the clock at the pin: the budget plus the clock arrival at one register near the mean at SS, early or late as each check takes it. A comment in each file names that register, its arrivals and the mean latency of each corner. The numbers are for SS. At TT or FF every delay moves by the change in latency from SS, 73.2 ps and 114.6 ps earlier. Output delays also carry the timer's clock reconvergence credit against that register, so a few scan outputs have numbers of their own. ``make eco-views-check`` reads them on the final database at SS and holds every port's setup and hold slack to the project's own constraints within 3 ps. The project's own ``constraints/`` compute the same budgets with a helper of the sign-off installation, and they are not handed over. The 1.6 GHz grade's SDC files are written the same way from its own database (``build/g1600/views/``), with its budgets; at TT and FF its delays move by 74.1 ps and 116.3 ps earlier, and ``make views-check-1600`` holds them and its models to its layout.
 
 Scan
 ----

@@ -96,6 +96,16 @@ Reset
 Timing at the ports
 -------------------
 
-The budgets in the ``func`` mode count from the mean clock arrival at the port registers: input delay 285 ps on ``in_valid``, ``in_type``, ``in_data`` and ``rst_n``, output delay 320 ps on ``out_valid``, ``out_type``, ``out_last`` and ``out_data``, and 355 ps on ``in_ready`` (output) and ``out_ready`` (input). In the ``shift`` mode (4.0 ns) every port has 1.6 ns outside. Every port is driven or loaded as a BUFx2 cell with 10 fF.
+The budgets in the ``func`` mode count from the mean clock arrival at the port registers. Each grade has its own, the 1.41 GHz part's scaled with the period and rounded up to the picosecond in the 1.6 GHz grade:
 
-``scan_en`` is timed in the ``shift`` mode like the other test pins. It may change 0 to 1.6 ns after a rising edge of ``clk``, counted like the other budgets from the clock at the registers, and the next rising edge must come at least 4.0 ns after the edge that it follows. Edges at the functional period are allowed only while ``scan_en`` stays at 0, between the first and the last capture edge. From the port, a change of ``scan_en`` settles at every scan flop and at the test enables of the nine clock gates within 1.60 ns at SS. With the clock stopped, ``scan_en`` may change at any time after the last edge, provided the next edge comes at least 2.4 ns after the change.
+=====================================================================================  ================  ===============
+budget outside the engine                                                              1.41 GHz, 709 ps  1.6 GHz, 625 ps
+=====================================================================================  ================  ===============
+input delay on ``in_valid``, ``in_type``, ``in_data``, ``rst_n`` and the test inputs   285 ps            252 ps
+output delay on ``out_valid``, ``out_type``, ``out_last``, ``out_data``, ``scan_out``  320 ps            283 ps
+``in_ready`` (output) and ``out_ready`` (input)                                        355 ps            313 ps
+=====================================================================================  ================  ===============
+
+The minimum outside delay is 0 on every port in both grades. In the ``shift`` mode (4.0 ns) every port has 1.6 ns outside, in both grades. Every port is driven or loaded as a BUFx2 cell with 10 fF. The cycle-level behaviour above is the same in both grades.
+
+``scan_en`` is timed in the ``shift`` mode like the other test pins. It may change 0 to 1.6 ns after a rising edge of ``clk``, counted like the other budgets from the clock at the registers, and the next rising edge must come at least 4.0 ns after the edge that it follows. Edges at the functional period are allowed only while ``scan_en`` stays at 0, between the first and the last capture edge. From the port, a change of ``scan_en`` settles at every scan flop and at the test enables of the nine clock gates within 1.60 ns at SS in the 1.41 GHz part, and within 0.40 ns in the 1.6 GHz grade, whose flow times the ``shift`` mode and buffers the port. The rules above hold for both. With the clock stopped, ``scan_en`` may change at any time after the last edge, provided the next edge comes at least 2.4 ns after the change.

@@ -1,6 +1,55 @@
 Gateway-LDPC release notes
 ==========================
 
+Release 1.2
+-----------
+
+Release 1.2 keeps the 1.41 GHz part of release 1.1 unchanged and adds a 1.6 GHz grade of the same engine: the RTL of the freeze (917d1bb), the outline, pins, pin order, macro placement and M7 bands of release 1.1, closed at 625 ps at SS, with port budgets scaled with the period (252, 283 and 313 ps) and every other target unchanged. The grade is a layout of its own, built by ``make signoff-1600`` in ``build/g1600`` and judged with ``signoff/gateway_ldpc_1600.toml``, whose ``[frozen]`` table holds its ports, pins, pin order and outline to the routed 1.1 database.
+
+What changed
+~~~~~~~~~~~~
+
+- ``constraints/func.sdc`` reads the period and the port budgets as variables, the 1.41 GHz part's numbers by default. The grade's configuration sets them (``[[mode]] vars``) and the flow takes them from there (``scripts/mode_vars.py``).
+- The grade's flow: synthesis at 625 ps and high effort, the ``shift`` mode with ``scan_en`` timed in the repair sessions of the clock tree and global route, a buffer on the ``scan_en`` port, and setup repair that aims 10 ps above zero before detailed routing (``grades/1600.mk``). Each setting is off for the 1.41 GHz part, whose databases are unchanged byte for byte.
+- The grade needs no ECO: its layout gives ``scan_en`` its hold margin, and a change of ``scan_en`` settles in 0.40 ns at SS instead of 1.60 ns.
+- ``make timing-classes`` groups the endpoints below a slack by path class at SS, TT and FF.
+- ``make ci`` builds the grade beside the 1.41 GHz part, with its early sign-off, layout checks and equivalence.
+
+Views
+~~~~~
+
+The grade's views are the same files as release 1.1's, shift-mode models included, in ``build/g1600/views/``, written by ``make signoff-1600`` or ``make views-1600`` from the grade's own routed database and checked by ``make views-check-1600``.
+
+Sign-off
+~~~~~~~~
+
+The whole sign-off of the grade passed on the working build with ``--record`` (run 028), which gave the grade its rows in ``runs/signoff.csv``. ``make signoff-1600`` then ran from a fresh clone of commit bc1fcb8 with an empty build folder and passed (run 032), and ``make release-1600`` passed with nothing open on the same build (run 033), with every figure equal to those of runs 030 and 031 on the same files before they landed. Release 1.2 is signed off at commit bc1fcb8.
+
+==============================  ==========================  ==========================
+figure                          1.41 GHz part (run 022)     1.6 GHz grade (run 033)
+==============================  ==========================  ==========================
+period at SS                    709 ps                      625 ps
+setup at SS / TT / FF           +53.2 / +135.1 / +178.9 ps  +23.8 / +104.6 / +144.9 ps
+hold at SS / TT / FF            +20.6 / +11.5 / +7.1 ps     +21.2 / +12.2 / +7.6 ps
+worst port setup at SS          +51.7 ps (``out_ready``)    +27.5 ps (``out_ready``)
+clock at the registers          18.2 ps skew, 282.0 ps      16.1 ps skew, 290.4 ps
+static IR drop                  2.20% (15.4 mV)             2.44% (17.1 mV)
+power at TT, workload           258.5 mW, an estimate       286.0 mW, an estimate
+cells, routed                   110,728                     111,120
+SLVT share                      10.81%                      15.84%
+cell area                       17,209.5 um2                17,054.5 um2
+wire length                     895,713 um                  840,901 um
+==============================  ==========================  ==========================
+
+Weaknesses and misses
+~~~~~~~~~~~~~~~~~~~~~
+
+Those of 1.1 and 1.0 below stand for both parts. Added for the grade:
+
+- Hold at FF keeps the flow's 6 ps margin and no more: +7.6 ps in sign-off.
+- One grade run ended with four router markers at two flops' pins (``doc/design_review.rst``, G3); the flow has no mend for them beyond its second routing pass, and CI fails on any.
+- The timed capture with SDF delays was not run on the grade; its capture test ran with zero delay.
+
 Release 1.1
 -----------
 

@@ -1,7 +1,7 @@
 Gateway-LDPC specification
 ==========================
 
-Gateway-LDPC is one decoder engine of a 100G coherent access DSP, which places 96 of them after its demapper. It decodes a rate-0.8 quasi-cyclic LDPC code of 2,560 bits by layered offset min-sum in exactly 12 iterations, and it tolerates 90-degree phase slips of the 16QAM constellation by keeping a four-state slip belief for every column of the code. The engine is one flat hard macro in ASAP7 at 1.41 GHz (709 ps) with 19 SRAM macros. The Python model in ``model/`` is the bit-exact reference for everything below, and ``doc/interface.rst`` specifies what is seen at the ports.
+Gateway-LDPC is one decoder engine of a 100G coherent access DSP, which places 96 of them after its demapper. It decodes a rate-0.8 quasi-cyclic LDPC code of 2,560 bits by layered offset min-sum in exactly 12 iterations, and it tolerates 90-degree phase slips of the 16QAM constellation by keeping a four-state slip belief for every column of the code. The engine is one flat hard macro in ASAP7 at 1.41 GHz (709 ps) with 19 SRAM macros, and a 1.6 GHz grade (625 ps) of the same RTL, outline and pins is built beside it (see Speed grade 1600). The Python model in ``model/`` is the bit-exact reference for everything below, and ``doc/interface.rst`` specifies what is seen at the ports.
 
 Names
 -----
@@ -380,7 +380,7 @@ There is one clock domain. ``rst_n`` is registered at the pin and distributed by
 Clock
 ~~~~~
 
-``clk`` enters on M5 near the middle of the south edge. It is timed at 709 ps in ``func``, with 25 ps of setup and 8 ps of hold uncertainty, and at 4.0 ns in ``shift``. Every register and macro uses its rising edge.
+``clk`` enters on M5 near the middle of the south edge. It is timed at 709 ps in ``func``, with 25 ps of setup and 8 ps of hold uncertainty, and at 4.0 ns in ``shift``. Every register and macro uses its rising edge. The 1.6 GHz grade times ``func`` at 625 ps with the same uncertainty (see Speed grade 1600).
 
 The tree is built from the pin after placement, with its wires estimated on M5. Its targets at the slow corner are a skew of at most 30 ps between register clock pins and an insertion delay of at most 355 ps, half the period. The skew target keeps the tree's share of a stage's margin near the 25 ps of uncertainty, and the insertion target bounds the latency that the top must balance against. The SRAMs' clock pins are taken off the clock before the tree is built, so that the tree builder does not put them on a tree of their own. Afterwards each SRAM gets a BUFx8 beside its clock pins. That buffer is fed through a tap buffer from a higher net of the tree, the first net up from the nearest leaf at which the SRAM's clock pins lead the mean register arrival by 60 ps at FF, or the net below the root where none does. The SRAM inputs ask for 50 ps of hold in their Liberty, and their registers launch at the mean register arrival, so without the lead every SRAM input needed one to five hold cells (run 015). The lead costs the write paths the same time and gives it to the read paths. It is set at FF and grows at the slower corners, because the tree's delay scales with the corner.
 
@@ -441,14 +441,14 @@ The ``SDFH`` cell has only the ``QN`` output, so every flop of a chain passes on
 Modes
 ~~~~~
 
-=====  ========  =========================  =====================================================
+=====  ========  =========================  ========================================================================
 mode   period    ``scan_en``                ports
-=====  ========  =========================  =====================================================
-func   709 ps    held at 0                  the budgets of ``doc/interface.rst``
+=====  ========  =========================  ========================================================================
+func   709 ps    held at 0                  the budgets of ``doc/interface.rst``; 625 ps in grade 1600
 shift  4.0 ns    timed, 1.6 ns outside      1.6 ns outside on every port
-=====  ========  =========================  =====================================================
+=====  ========  =========================  ========================================================================
 
-The ``shift`` mode leaves ``scan_en`` free, so its paths from the port to the 26,706 scan-enable pins and the nine gates are timed at SS and FF for both of its edges, along with shift and capture at 4.0 ns. Capture edges at the functional period are timed in ``func``, which holds ``scan_en`` at 0. Placement buffers the ``scan_en`` net as a tree (run 001). In release 1.0 the ``shift`` mode held ``scan_en`` at 1, and ECO 1 (release 1.1) times it, with two delay cells between the port and the tree that give its first loads their hold margin (run 020).
+The ``shift`` mode leaves ``scan_en`` free, so its paths from the port to the 26,706 scan-enable pins and the nine gates are timed at SS and FF for both of its edges, along with shift and capture at 4.0 ns. Capture edges at the functional period are timed in ``func``, which holds ``scan_en`` at 0. Placement buffers the ``scan_en`` net as a tree (run 001). In release 1.0 the ``shift`` mode held ``scan_en`` at 1, and ECO 1 (release 1.1) times it, with two delay cells between the port and the tree that give its first loads their hold margin (run 020). Grade 1600 times it the same way, and its flow repairs the ``shift`` mode's hold itself, behind a buffer on the port (run 027).
 
 Floorplan
 ---------
@@ -565,3 +565,23 @@ RTL freeze
 ----------
 
 The RTL in ``rtl/`` is frozen at commit 917d1bb, the last commit that changed it, which runs 011 and 012 took through routing and sign-off. The macro models in ``macros/`` are simulation models and no part of the netlist. They changed once after the freeze, at commit 08d2269, so that their read data is unknown after an edge without a read, as in the kit's own views (``doc/design_review.rst``). From the freeze on, the RTL changes only for a reason that a report, a review finding or a failing test gives, and the run record that makes the change states it. The outline is frozen with the RTL (see Outline).
+
+Speed grade 1600
+----------------
+
+The 1.6 GHz grade is the same engine closed at 625 ps at SS, 0.63 V, 100 C. At 2,109 cycles per codeword of 2,048 payload bits it carries about 1.55 Gb/s per engine, against 1.37 Gb/s at 1.41 GHz, and 96 engines about 149 Gb/s. Its targets are locked in ``signoff/gateway_ldpc_1600.limits.toml`` and its sign-off configuration is ``signoff/gateway_ldpc_1600.toml``.
+
+What the grade keeps:
+
+- the RTL of the freeze (commit 917d1bb), unpatched, and so every cycle count: 2,109 cycles a codeword, 2,113 from the last input beat to the first output beat, 39 cycles of layer latency
+- the outline (263.52 x 131.76 um), the pins and their order, the macro placement, the M7 bands and the power grid, so that the DSP can place either part at the same pitch. The grade's ``[frozen]`` table holds ports, pins, pin order and outline to the routed 1.1 database.
+- 25 ps of setup and 8 ps of hold uncertainty, the 5% derates and the 10% on the SRAMs' typical views, the flow's 6 ps hold margin, the clock-tree targets (skew 30 ps, insertion 355 ps before routing), the SRAM clock lead, the ``shift`` mode at 4.0 ns with ``scan_en`` timed as in release 1.1, and every other target: SLVT at most 32% of cells, at most 32 sinks a register, 3% IR drop per rail, 16 scan chains, the floorplan targets and the reset state
+
+What the grade changes:
+
+- the ``func`` period, 625 ps, and the port budgets scaled with it and rounded up to the picosecond: 252 ps outside on ``in_valid``, ``in_type``, ``in_data``, ``rst_n`` and the test inputs, 283 ps on ``out_valid``, ``out_type``, ``out_last`` and ``out_data``, 313 ps on ``in_ready`` and ``out_ready``. ``constraints/func.sdc`` reads these as variables, which the grade's configuration sets (``[[mode]] vars``) and the flow takes from there, so the two parts share one constraint file.
+- the implementation, anew from synthesis on, in ``build/g1600`` from a copy of the project with release 1.1's patches (``grades/``): synthesis at 625 ps and high effort, repairs that time the ``shift`` mode beside ``func`` so that ``scan_en`` gets its hold margin in the flow and no ECO, a buffer on the ``scan_en`` port, and setup repair that aims 10 ps above zero before detailed routing (runs 023 to 027).
+- the design file that sign-off hands to the bench and the gate simulations, ``design.json`` with 0.625 ns (``scripts/grade_design.py``)
+
+The 1.41 GHz part stays as released: with the variables unset, every stage gives release 1.0's and ECO 1's databases byte for byte, and ``make signoff`` and ``make release`` still judge release 1.1.
+

@@ -96,7 +96,7 @@ with ``CLASSES_SPEF_DIR`` set to this run's parasitics, setup / hold in ps)::
     port: reset:       SS 71.1 / 27.7, TT 144.9 / 23.3, FF 185.4 / 17.3
     port: test inputs: SS 70.2 / 45.1, TT 145.4 / 28.0, FF 188.5 / 17.8
 
-In the same session ``make ci`` passed from a fresh clone of commit 49b3bd0
+Beside this run ``make ci`` passed from a fresh clone of commit 49b3bd0
 with an empty HOME in 1,461 s (24.4 minutes), with this sign-off running
 beside it; the grade's flow in that clone gave a DEF byte for byte equal to
 run 027's.

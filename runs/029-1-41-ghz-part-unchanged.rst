@@ -40,5 +40,5 @@ the new ``func.sdc`` and configuration, at commit 88bff37::
     figures: period_ns=0.709 setup_slack_ns=0.053169 hold_slack_ns=0.007118 timed_endpoints=1.3741e+05 exceptions=1 excepted_endpoints=0
 
 These are run 022's figures. The whole sign-off of release 1.1 was not run
-again in this session; its other checks read the layout, the RTL and the
+again with the new constraints; its other checks read the layout, the RTL and the
 bench, which did not change.
