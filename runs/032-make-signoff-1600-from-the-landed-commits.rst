@@ -54,6 +54,20 @@ synthesized netlist, release 1.0's routed DEF and ECO 1's routed DEF are
 byte for byte those that this run's clone of bc1fcb8 built (``cmp``), so the
 grade's changes leave releases 1.0 and 1.1 as they were.
 
+On that clone's ECO database, ``signoff run signoff/gateway_ldpc_eco.toml
+--only slack,sdc,constrained,exceptions,clocks -j 4`` with the landed
+``func.sdc`` and configuration gave release 1.1's figures of run 022::
+
+    PASS  slack        36 of 36 items passed, 426 s
+    PASS  exceptions   3 of 3 items passed, 1210 s
+    PASS  constrained  19 of 19 items passed, 1211 s
+    PASS  clocks       10 of 10 items passed, 1211 s
+    PASS  sdc          20 of 20 items passed, 1212 s
+    figures: period_ns=0.709 setup_slack_ns=0.053169 hold_slack_ns=0.007118 timed_endpoints=1.3741e+05 exceptions=1 excepted_endpoints=0
+
+The whole sign-off of release 1.1 was not run again; its other checks read
+the layout, the RTL and the bench, which are byte for byte those of b89bfe6.
+
 CI
 --
 
@@ -62,3 +76,7 @@ HOME passed in 762 s (12.7 minutes), with run 033 beside it. Its grade DEF
 and ECO DEF are byte for byte this run's, and its grade route check read
 +17.2 ps of setup at SS and +7.1 ps of hold at FF, with no router
 violation.
+
+After the documents landed, ``.ci/run`` passed again in the same way from a
+fresh clone of 99b4ff6 in 656 s (10.9 minutes), with the timing-only
+sign-off above beside it.
