@@ -21,11 +21,32 @@ set_wire_rc -clock -layer M5
 # The tree builder would give the 19 macros a tree of their own, clocked well
 # before the registers, and hold repair would then pad every write input. The
 # pins leave the root net here and go onto leaf nets of the register tree below.
+# A clock gate in an SRAM wrapper leaves the tree with the pins that it
+# gates, so that the gate stands beside its macro and keeps the lead.
+proc sram_gate_macro {inst} {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        return "NULL"
+    }
+    set macro "NULL"
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        if {![[$load getInst] isBlock]} {
+            return "NULL"
+        }
+        set macro [$load getInst]
+    }
+    return $macro
+}
+
 set clock_net [[$block findBTerm clk] getNet]
 set macro_clock_pins {}
 foreach iterm [$clock_net getITerms] {
     if {[[$iterm getInst] isBlock]} {
         lappend macro_clock_pins $iterm
+        set macro_of($iterm) [$iterm getInst]
+    } elseif {[set macro [sram_gate_macro [$iterm getInst]]] ne "NULL"} {
+        lappend macro_clock_pins $iterm
+        set macro_of($iterm) $macro
     }
 }
 foreach iterm $macro_clock_pins {
@@ -95,14 +116,25 @@ set leaves [free_tree_leaves $clock_net]
 set centres [lmap net $leaves { net_centre $net }]
 set macro_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set index 0
-foreach inst [lsort -unique [lmap iterm $macro_clock_pins { $iterm getInst }]] {
+foreach inst [lsort -unique [lmap iterm $macro_clock_pins { set macro_of($iterm) }]] {
     set pins {}
+    set gates {}
     foreach iterm $macro_clock_pins {
-        if {[$iterm getInst] eq $inst} {
+        if {$macro_of($iterm) eq $inst} {
             lappend pins $iterm
+            if {[$iterm getInst] ne $inst} {
+                lappend gates [$iterm getInst]
+            }
         }
     }
     set pin_box [[lindex $pins 0] getBBox]
+    foreach gate [lrange $gates 0 0] {
+        foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+            if {[$load isInputSignal]} {
+                set pin_box [$load getBBox]
+            }
+        }
+    }
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     set best ""
@@ -128,6 +160,10 @@ foreach inst [lsort -unique [lmap iterm $macro_clock_pins { $iterm getInst }]] {
     set x [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - [dbu 3.0] : [$box xMax] + [dbu 2.0]}]
     $buffer setLocation $x $pin_y
     $buffer setPlacementStatus PLACED
+    foreach gate $gates {
+        $gate setLocation $x $pin_y
+        $gate setPlacementStatus PLACED
+    }
     incr index
 }
 detailed_placement
@@ -181,6 +217,13 @@ for {set index 0} {[set buffer [$block findInst macro_clock_buffer_$index]] ne "
     foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
         if {[$iterm isInputSignal]} {
             set macro_pin [iterm_name $iterm]
+            if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                foreach load [[[[$iterm getInst] findITerm GCLK] getNet] getITerms] {
+                    if {[$load isInputSignal]} {
+                        set macro_pin [iterm_name $load]
+                    }
+                }
+            }
         }
     }
     set before [clock_arrival ff $macro_pin]
