@@ -7,9 +7,10 @@ include ci.mk
 
 DESIGN := gateway_ldpc
 
-# Speed grades
-# GRADE=1600 builds the 1.6 GHz grade from the same scripts, with its period,
-# port budgets and flow settings (grades/1600.mk), in its own build folder.
+# Variants
+# GRADE=1600 builds the 1.6 GHz grade and GRADE=low_power the low-power
+# revision from the same scripts, each with its period, port budgets and flow
+# settings (grades/GRADE.mk), in its own copy and build folder.
 GRADE ?=
 ifneq ($(GRADE),)
 include grades/$(GRADE).mk

@@ -1,17 +1,4 @@
-# Endpoints that miss, at one corner, for the tables of timing classes
-#
-# Reads a routed database and a SPEF of it, times it at one corner under the
-# functional constraints (with the period and budgets that the environment
-# gives), and writes every endpoint with negative setup or hold slack, with
-# its startpoint, and where the time of each late path goes.
-#   ENDS_SDC     the mode's constraints; constraints/func.sdc if not set
-#   ENDS_DB      the database
-#   ENDS_SPEF    its SPEF, or empty to extract one here
-#   ENDS_CORNER  SS, TT or FF
-#   ENDS_OUT     folder of the tables
-#   ENDS_BELOW   list endpoints below this slack in ps; 0 if not set
-#   ENDS_BREAKDOWN  a script that writes each late path's breakdown into
-#                $breakdown_file, or empty
+# Endpoints that miss at one corner, for the tables of timing classes
 
 source flow/views.tcl
 

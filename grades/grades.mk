@@ -1,42 +1,40 @@
-# Speed grades, from the project's root
-# A grade is built in its own folder from a copy of the project with release
-# 1.1's patches (eco/*.patch: scan_en timed in the shift mode, shift-mode
-# views, the scan capture test), so that it is release 1.1's design and checks
-# at its own period and settings (grades/GRADE.mk). The ECO stage itself is not
-# run: the grade's flow repairs the shift mode's hold.
-#
-#   make route-1600       through detailed routing and the route checks
-#   make signoff-1600     GDS, views and their check, the whole sign-off of
-#                         signoff/gateway_ldpc_1600.toml, own checks, equivalence
-#   make release-1600     the release bars on that build
+# Variants of the 1.41 GHz part, each built in its own copy of the project
 
 .PHONY: grade-inputs grade-source-1600 route-1600 gds-1600 views-1600 views-check-1600 own-checks-1600 equiv-1600 \
-	early-1600 ci-flow-1600 signoff-1600 release-1600 layout_picture-1600
+	early-1600 ci-flow-1600 signoff-1600 release-1600 layout_picture-1600 capture-timed-1600 \
+	source-low-power route-low-power gds-low-power views-low-power views-check-low-power own-checks-low-power \
+	equiv-low-power early-low-power ci-flow-low-power signoff-low-power release-low-power layout_picture-low-power \
+	capture-timed-low-power
 
 ifeq ($(GRADE),)
 G1600_DIR := $(B)/g1600
 G1600_SOURCE := $(G1600_DIR)/source
-G1600_COPY := $(ECO_COPY) signoff
 G1600_CONFIG := signoff/$(DESIGN)_1600.toml
 G1600_SIGNOFF_OUT ?= $(B)/signoff_1600
 G1600_RELEASE_OUT ?= $(B)/signoff_1600_release
 G1600_BUILD = $(shell mkdir -p $(G1600_DIR) && cd $(G1600_DIR) && pwd -P)
 G1600_MAKE = $(MAKE) --no-print-directory -C $(G1600_SOURCE) GRADE=1600 BUILD_DIR=$(G1600_BUILD)
 
-# The copy is replaced only when its content changes.
-grade-source-1600:
-	@rm -rf $(G1600_SOURCE).new
-	@mkdir -p $(G1600_SOURCE).new
-	@cp -r $(G1600_COPY) $(G1600_SOURCE).new/
-	@for patch in $(ECO_PATCHES); do \
-		patch -p1 -s -d $(G1600_SOURCE).new < $$patch || { echo "grade 1600: $$patch does not apply"; exit 1; }; \
+# A variant's copy: the project with release 1.1's patches and its own, then
+# replaced only when its content changes
+# $(call variant_source,folder,patches,name)
+define variant_source
+	@rm -rf $(1).new
+	@mkdir -p $(1).new
+	@cp -r $(ECO_COPY) signoff $(1).new/
+	@for patch in $(2); do \
+		patch -p1 -s -d $(1).new < $$patch || { echo "$(3): $$patch does not apply"; exit 1; }; \
 	done
-	@if diff -r -q $(G1600_SOURCE).new $(G1600_SOURCE) > /dev/null 2>&1; then \
-		rm -rf $(G1600_SOURCE).new; \
+	@if diff -r -q $(1).new $(1) > /dev/null 2>&1; then \
+		rm -rf $(1).new; \
 	else \
-		rm -rf $(G1600_SOURCE) && mv $(G1600_SOURCE).new $(G1600_SOURCE); \
-		echo "grade 1600: $(words $(ECO_PATCHES)) patches applied to a copy in $(G1600_SOURCE)"; \
+		rm -rf $(1) && mv $(1).new $(1); \
+		echo "$(3): $(words $(2)) patches applied to a copy in $(1)"; \
 	fi
+endef
+
+grade-source-1600:
+	$(call variant_source,$(G1600_SOURCE),$(ECO_PATCHES),grade 1600)
 
 route-1600: grade-source-1600
 	$(G1600_MAKE) grade-inputs route route_checks
@@ -85,4 +83,68 @@ signoff-1600:
 # The release bars, on the grade's build that make signoff-1600 made
 release-1600:
 	signoff run $(G1600_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(G1600_RELEASE_OUT)
+
+# Scan capture with the routed delays at SS and FF, on the views that make
+# signoff-1600 built
+capture-timed-1600:
+	$(G1600_MAKE) scan-capture-timed CAPTURE_CORNER=SS
+	$(G1600_MAKE) scan-capture-timed CAPTURE_CORNER=FF
+
+# Low-power revision
+# The revision's RTL comes from patches (low_power/*.patch) on its copy, after
+# release 1.1's, and its design file names the copy's RTL.
+LP_DIR := $(B)/low_power
+LP_SOURCE := $(LP_DIR)/source
+LP_PATCHES := $(ECO_PATCHES) $(sort $(wildcard low_power/*.patch))
+LP_CONFIG := signoff/$(DESIGN)_low_power.toml
+LP_PERIOD_NS = $(shell python3 scripts/mode_vars.py $(LP_CONFIG) func | tr ' ' '\n' | sed -n 's/^CLOCK_PERIOD_PS=//p' | awk '{ print $$1 / 1000 }')
+LP_SIGNOFF_OUT ?= $(B)/signoff_low_power
+LP_RELEASE_OUT ?= $(B)/signoff_low_power_release
+LP_BUILD = $(shell mkdir -p $(LP_DIR) && cd $(LP_DIR) && pwd -P)
+LP_MAKE = $(MAKE) --no-print-directory -C $(LP_SOURCE) GRADE=low_power BUILD_DIR=$(LP_BUILD)
+
+source-low-power:
+	$(call variant_source,$(LP_SOURCE),$(LP_PATCHES),low-power revision)
+	@python3 scripts/grade_design.py --design $(LP_SOURCE)/design.json --period-ns $(LP_PERIOD_NS) \
+		--rtl-root $(LP_SOURCE) --out $(LP_DIR)/design.json
+
+route-low-power: source-low-power
+	$(LP_MAKE) route route_checks
+
+gds-low-power views-low-power views-check-low-power own-checks-low-power equiv-low-power: %-low-power: route-low-power
+	$(LP_MAKE) $*
+
+layout_picture-low-power: route-low-power
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LP_DIR)/final/$(DESIGN).def PICTURE_PNG=doc/figures/layout_low_power.png \
+		openroad -exit flow/layout_picture.tcl > $(LOGS)/layout_picture_low_power.log 2>&1 || { tail -20 $(LOGS)/layout_picture_low_power.log; exit 1; }
+
+early-low-power: route-low-power
+	signoff run $(LP_CONFIG) --early $(LP_DIR)/final/$(DESIGN).def
+
+ci-flow-low-power: early-low-power
+	python3 scripts/check_layout.py --floorplan $(LP_DIR)/floorplan/$(DESIGN).def --placed $(LP_DIR)/place/$(DESIGN).def \
+		--flow flow --routed $(LP_DIR)/reports/route_checks.txt --pending signoff/pending --design $(DESIGN)_low_power --shift
+	@$(LP_MAKE) equiv || { grep -q '^$(DESIGN)_low_power:equiv-rtl[[:space:]]' signoff/pending && \
+		echo "equivalence with the RTL is open, as signoff/pending lists under $(DESIGN)_low_power:equiv-rtl"; }
+
+signoff-low-power:
+	$(MAKE) route eco
+	$(MAKE) route-low-power
+	$(LP_MAKE) gds views views-check
+	@mkdir -p $(LOGS)
+	@status=0; \
+	signoff run $(LP_CONFIG) -j $(SIGNOFF_JOBS) --out $(LP_SIGNOFF_OUT) > $(LOGS)/signoff_low_power.log 2>&1; \
+	tail -n 3 $(LOGS)/signoff_low_power.log; \
+	tail -n 1 $(LOGS)/signoff_low_power.log | grep -q '^SIGNOFF PASS' || { echo "sign-off: not passed, log in $(LOGS)/signoff_low_power.log"; status=1; }; \
+	$(LP_MAKE) own-checks || status=1; \
+	$(LP_MAKE) equiv || status=1; \
+	if [ $$status -eq 0 ]; then echo "make signoff-low-power: PASS"; else echo "make signoff-low-power: FAIL"; fi; \
+	exit $$status
+
+release-low-power:
+	signoff run $(LP_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(LP_RELEASE_OUT)
+
+capture-timed-low-power:
+	$(LP_MAKE) scan-capture-timed CAPTURE_CORNER=SS
+	$(LP_MAKE) scan-capture-timed CAPTURE_CORNER=FF
 endif

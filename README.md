@@ -77,6 +77,7 @@ Open:
 - the grade's hold margin is the flow's 6 ps: +7.6 ps at FF in sign-off, with 4,249 endpoints within 15 ps in the flow (run 027).
 - router markers at the pins of two slip-node flops stopped one grade run (run 026); the flow has no mend for that class beyond its second routing pass (`doc/design_review.rst`, G3).
 - the timed capture test (SDF) was run on release 1.1 only, not on the grade.
+- release 1.3, the low-power revision of the 1.41 GHz part (at most 225 mW at TT with the workload), is being built and is not signed off.
 
 The release notes (`doc/release_notes.rst`) list what 1.0, 1.1 and 1.2 contain, and `doc/integration.rst` is written for the DSP's top-level owner.
 
@@ -94,7 +95,10 @@ The landing test is `make ci`, which `.ci/run` calls after installing its packag
 | `make signoff-1600` | the 1.6 GHz grade: release 1.1's database first (for the grade's `[frozen]` table), then the grade from synthesis through routing in `build/g1600`, its GDS, views and their check, the whole sign-off of `signoff/gateway_ldpc_1600.toml` in `build/signoff_1600`, its own checks and equivalence |
 | `make release-1600` | the release bars of the grade's configuration on that build, in `build/signoff_1600_release` |
 | `make route-1600`, `make gds-1600` ... `make equiv-1600` | the grade's flow and each step after it (`grades/grades.mk`) |
-| `make timing-classes` | endpoints below a slack (`CLASSES_BELOW`, 0 by default) by path class at SS, TT and FF, with the slack through each port group; in the grade's copy for the grade |
+| `make timing-classes` | endpoints below a slack (`CLASSES_BELOW`, 0 by default) by path class at SS, TT and FF, with the slack through each port group, on `CLASSES_DB` (the final database) with the SPEF files `SS.spef`, `TT.spef` and `FF.spef` of `CLASSES_SPEF_DIR` (else extracted) under `CLASSES_SDC` (`constraints/func.sdc`), into `CLASSES_OUT`; in a variant's copy for the variant |
+| `make capture-timed-1600` | the capture test on the grade with an SDF of its routed database at SS and at FF, on the views of `make signoff-1600` or `make views-1600` |
+| `make signoff-low-power`, `make release-low-power` | release 1.3, the low-power revision: release 1.1's database first (for the `[frozen]` table), then the revision from synthesis through routing in `build/low_power` from a copy with release 1.1's patches and the revision's RTL patches (`low_power/`), its GDS, views and their check, the whole sign-off of `signoff/gateway_ldpc_low_power.toml`, own checks and equivalence; then the release bars on that build |
+| `make route-low-power` ... `make equiv-low-power`, `make capture-timed-low-power` | the revision's flow and each step after it (`grades/grades.mk`) |
 | `make eco` ... `make eco-equiv` | ECO 1 and each step after it, in `build/eco/` (`eco/README.rst`) |
 | `make eco-capture-timed` | the capture test on the ECO with an SDF of its routed database at one corner (`CAPTURE_CORNER`, SS by default), about 10 minutes |
 | `make synth` ... `make route` | synthesis and the layout stages through detailed routing, each from the previous checkpoint |
