@@ -115,6 +115,11 @@ proc net_centre {net} {
 set leaves [free_tree_leaves $clock_net]
 set centres [lmap net $leaves { net_centre $net }]
 set macro_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+# A gated macro has a gate for each clock pin in its wrapper. The gate takes
+# the buffer's place, sized up so that the pin keeps the buffer's timing, and
+# each pin's gate stands beside it.
+set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+set clock_feeds {}
 set index 0
 foreach inst [lsort -unique [lmap iterm $macro_clock_pins { set macro_of($iterm) }]] {
     set pins {}
@@ -127,14 +132,15 @@ foreach inst [lsort -unique [lmap iterm $macro_clock_pins { set macro_of($iterm)
             }
         }
     }
-    set pin_box [[lindex $pins 0] getBBox]
-    foreach gate [lrange $gates 0 0] {
+    set gated_pins {}
+    foreach gate $gates {
         foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
             if {[$load isInputSignal]} {
-                set pin_box [$load getBBox]
+                lappend gated_pins $load
             }
         }
     }
+    set pin_box [[lindex [concat $gated_pins $pins] 0] getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     set best ""
@@ -147,6 +153,23 @@ foreach inst [lsort -unique [lmap iterm $macro_clock_pins { set macro_of($iterm)
         }
     }
     set feed [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+    set box [$inst getBBox]
+
+    if {[llength $gates]} {
+        foreach gate $gates load $gated_pins {
+            $gate swapMaster $gate_master
+            [$gate findITerm CLK] connect $feed
+            set load_box [$load getBBox]
+            set load_x [expr {([$load_box xMin] + [$load_box xMax]) / 2}]
+            set load_y [expr {([$load_box yMin] + [$load_box yMax]) / 2}]
+            set x [expr {$load_x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - [dbu 3.0] : [$box xMax] + [dbu 2.0]}]
+            $gate setLocation $x $load_y
+            $gate setPlacementStatus PLACED
+        }
+        lappend clock_feeds [list [lmap gate $gates { $gate findITerm CLK }] $gated_pins]
+        incr index
+        continue
+    }
 
     set buffer [odb::dbInst_create $block $macro_buffer macro_clock_buffer_$index]
     set macro_clock [odb::dbNet_create $block macro_clock_$index]
@@ -156,18 +179,20 @@ foreach inst [lsort -unique [lmap iterm $macro_clock_pins { set macro_of($iterm)
         $iterm connect $macro_clock
     }
     # Just outside the pin edge; legalizing moves it to a free site.
-    set box [$inst getBBox]
     set x [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - [dbu 3.0] : [$box xMax] + [dbu 2.0]}]
     $buffer setLocation $x $pin_y
     $buffer setPlacementStatus PLACED
-    foreach gate $gates {
-        $gate setLocation $x $pin_y
-        $gate setPlacementStatus PLACED
+    set macro_pins {}
+    foreach iterm [$macro_clock getITerms] {
+        if {[$iterm isInputSignal]} {
+            set macro_pins [list $iterm]
+        }
     }
+    lappend clock_feeds [list [list [$buffer findITerm A]] $macro_pins]
     incr index
 }
 detailed_placement
-puts "clock tree: $index SRAMs clocked by buffers of their own beside the register tree's leaves"
+puts "clock tree: $index SRAMs clocked by buffers or gates of their own beside the register tree's leaves"
 
 source flow/scan_restitch.tcl
 
@@ -213,34 +238,33 @@ proc iterm_name {iterm} {
 
 set register_arrival [mean_clock_arrival clk ff]
 set target [expr {$register_arrival - $macro_lead}]
-for {set index 0} {[set buffer [$block findInst macro_clock_buffer_$index]] ne "NULL"} {incr index} {
-    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-            set macro_pin [iterm_name $iterm]
-            if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-                foreach load [[[[$iterm getInst] findITerm GCLK] getNet] getITerms] {
-                    if {[$load isInputSignal]} {
-                        set macro_pin [iterm_name $load]
-                    }
-                }
-            }
-        }
-    }
-    set before [clock_arrival ff $macro_pin]
+# The latest of a macro's clock pins
+proc latest_arrival {scene pins} {
+    return [tcl::mathfunc::max {*}[lmap pin $pins { clock_arrival $scene $pin }]]
+}
+
+set index 0
+foreach feed $clock_feeds {
+    lassign $feed loads pins
+    set pins [lmap pin $pins { iterm_name $pin }]
+    set macro_pin [lindex $pins end]
+    set before [latest_arrival ff $pins]
 
     # One level up at a time, through buffers of the free tree
-    set net [[$buffer findITerm A] getNet]
+    set net [[lindex $loads 0] getNet]
     set tap ""
-    while {[clock_arrival ff $macro_pin] > $target && [set driver [net_driver $net]] ne "NULL"} {
+    while {[latest_arrival ff $pins] > $target && [set driver [net_driver $net]] ne "NULL"} {
         set net [[[$driver getInst] findITerm A] getNet]
         if {[net_driver $net] eq "NULL"} break
         set box [[[net_driver $net] getInst] getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
         if {$tap eq ""} {
-            [$buffer findITerm A] disconnect
-            [$buffer findITerm A] connect $net
-            set tap [insert_buffer -buffer_cell $tap_master -load_pins [list [iterm_name [$buffer findITerm A]]] \
+            foreach load $loads {
+                $load disconnect
+                $load connect $net
+            }
+            set tap [insert_buffer -buffer_cell $tap_master -load_pins [lmap load $loads { iterm_name $load }] \
                 -location [list [um $x] [um $y]] -buffer_name macro_clock_tap_$index -net_name macro_clock_tap_$index]
             set tap [$block findInst [get_full_name $tap]]
         } else {
@@ -251,7 +275,8 @@ for {set index 0} {[set buffer [$block findInst macro_clock_buffer_$index]] ne "
         estimate_parasitics -placement
     }
     puts [format "clock tree: %s at %.1f ps at FF, %.1f beside the leaves, registers at %.1f" \
-        $macro_pin [clock_arrival ff $macro_pin] $before $register_arrival]
+        $macro_pin [latest_arrival ff $pins] $before $register_arrival]
+    incr index
 }
 detailed_placement
 estimate_parasitics -placement
