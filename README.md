@@ -42,7 +42,7 @@ For the 1.41 GHz part (release 1.1), layout figures come from run 021, in which 
 | register fanout | at most 32 sinks | 32 | `make register-fanout`, run 021 | 32 | `make own-checks-1600`, run 032 |
 | clock tree at SS, before routing | skew 30 ps, insertion 355 ps | 16.1 ps, 303.0 to 319.2 ps | `make clock-tree`, run 021 | 16.8 ps, 309.6 to 326.4 ps | `make own-checks-1600`, run 032 |
 | scan | 16 chains | 16 chains of 1,669 to 1,670 flops, all shifted | `make scan-shift`, run 021 | 16 chains of 1,664 to 1,665 flops, all shifted | `make own-checks-1600`, run 032 |
-| scan capture | every flop, every clock gate | 26,706 of 26,706 flops equal to the RTL after capture, 9 of 9 gates open and closed; with SDF delays at SS and FF, no timing violation at 0 and 1.6 ns | `make scan-capture`, run 021; `make eco-capture-timed`, run 020 | 26,637 of 26,637 flops, 9 of 9 gates; the timed capture was not run | `make own-checks-1600`, run 032 |
+| scan capture | every flop, every clock gate | 26,706 of 26,706 flops equal to the RTL after capture, 9 of 9 gates open and closed; with SDF delays at SS and FF, no timing violation at 0 and 1.6 ns | `make scan-capture`, run 021; `make eco-capture-timed`, run 020 | 26,637 of 26,637 flops, 9 of 9 gates; with SDF delays at SS and FF, no timing violation at 0 and 1.6 ns | `make own-checks-1600`, run 032; `make capture-timed-1600`, run 035 |
 | ECO 1 | 2 cells added, 0 moved, 3 nets rerouted (goals) | 2, 0, 3; ports, pins, outline, clock tree, logic and placement frozen | sign-off frozen, run 022 | no ECO: the flow repairs `scan_en` itself | runs 025 and 027 |
 | M7 reservation | a third of the tracks | 33.4%, no wire and no abstract shape of the engine in the bands | `scripts/check_layout.py`, `make eco-views-check`, run 021 | no wire and none of 4,677 abstract M7 shapes in the bands | `make views-check-1600`, `make own-checks-1600`, run 032 |
 
@@ -76,7 +76,6 @@ Open:
 - the handed-over SDC gives its numbers at SS, and names the latency by which they move at TT and FF (`doc/integration.rst`).
 - the grade's hold margin is the flow's 6 ps: +7.6 ps at FF in sign-off, with 4,249 endpoints within 15 ps in the flow (run 027).
 - router markers at the pins of two slip-node flops stopped one grade run (run 026); the flow has no mend for that class beyond its second routing pass (`doc/design_review.rst`, G3).
-- the timed capture test (SDF) was run on release 1.1 only, not on the grade.
 - release 1.3, the low-power revision of the 1.41 GHz part (at most 225 mW at TT with the workload), is being built and is not signed off.
 
 The release notes (`doc/release_notes.rst`) list what 1.0, 1.1 and 1.2 contain, and `doc/integration.rst` is written for the DSP's top-level owner.
