@@ -29,6 +29,12 @@ if {[route_markers $reports/route_drc.rpt] > 0} {
     detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
         -output_drc $reports/route_drc.rpt -verbose 1
 }
+
+# Markers at cell pins that outlive the second pass are mended where they
+# stand, by a site of room beside the cell and a route of its nets alone.
+if {[route_markers $reports/route_drc.rpt] > 0} {
+    source flow/route_mend.tcl
+}
 puts "detailed route: [route_markers $reports/route_drc.rpt] markers left"
 
 # The M5 strips beside the macro pins guided the router alone, and some
