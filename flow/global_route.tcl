@@ -17,9 +17,24 @@ set_opt_config -area_per_period 10
 # M1 carries only the cells' pins. The M7 bands stay blocked by the
 # floorplan's obstructions, so M7 offers two thirds of its tracks.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2 0.35
-set_global_routing_layer_adjustment M3 0.3
-set_global_routing_layer_adjustment M4-M7 0.05
+if {[info exists ::env(FLOW_MACRO_LANES)] && $::env(FLOW_MACRO_LANES) ne ""} {
+    # With FLOW_MACRO_LANES set (the low-power revision's setting), M6 keeps
+    # all its tracks. It is the only horizontal layer over the SRAMs, where
+    # each supply via stack leaves two or three of a gcell's nine tracks, and
+    # a 5% margin rounds up to a whole track. The M2 margin is for the cells'
+    # pins and covers the rows alone, so the lane between the die edge and
+    # the south macros keeps its tracks for the read data that crosses there.
+    set_global_routing_layer_adjustment M3 0.3
+    set_global_routing_layer_adjustment M4-M5 0.05
+    set_global_routing_layer_adjustment M7 0.05
+    set core [[ord::get_db_block] getCoreArea]
+    set_global_routing_region_adjustment [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]] \
+        -layer M2 -adjustment 0.35
+} else {
+    set_global_routing_layer_adjustment M2 0.35
+    set_global_routing_layer_adjustment M3 0.3
+    set_global_routing_layer_adjustment M4-M7 0.05
+}
 
 # M5 off the macro pin edges
 # The SRAM pins are 24 nm squares on M4, 0.1 um from the wide blockage behind
@@ -65,6 +80,9 @@ repair_timing -setup -hold -hold_margin 6 {*}[setup_margin_args]
 repair_design
 repair_timing -hold -hold_margin 6
 detailed_placement
+# The router writes its congestion report only where edges overflow, so the
+# one of the first route goes first.
+file delete $reports/global_route_congestion.rpt
 global_route -end_incremental -congestion_report_file $reports/global_route_congestion.rpt
 
 estimate_parasitics -global_routing

@@ -17,7 +17,9 @@ GRADE_PERIOD_NS := $(shell echo $(GRADE_SDC_VARS) | tr ' ' '\n' | sed -n 's/^CLO
 # Flow settings
 # FLOW_SHIFT_SDC: repairs time the shift mode too, with scan_en timed, so that
 # the layout gives scan_en its hold margin with no ECO, as in the 1.6 GHz grade.
-GRADE_FLOW_VARS := FLOW_SHIFT_SDC=constraints/shift.sdc
+# FLOW_MACRO_LANES: global route keeps every M6 track over the SRAMs and the M2
+# tracks outside the rows, where the margins alone overflowed.
+GRADE_FLOW_VARS := FLOW_SHIFT_SDC=constraints/shift.sdc FLOW_MACRO_LANES=1
 
 GRADE_SETTINGS := $(GRADE_SDC_VARS) $(GRADE_FLOW_VARS)
 $(foreach setting,$(GRADE_SETTINGS),$(eval export $(setting)))
