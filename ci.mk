@@ -1,6 +1,4 @@
-# Landing checks: model and generated files, function checks of sign-off, the flows of
-# the 1.41 GHz part and the 1.6 GHz grade through routing, their early sign-off, and the
-# project's own checks
+# Landing checks of the model, the function and the three flows
 
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 CI_OUT = $(BUILD_DIR)/ci
@@ -18,11 +16,14 @@ model-check:
 
 function-check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/signoff_function
+	$(MAKE) source-low-power
+	signoff run signoff/$(DESIGN)_low_power.toml --only design,bench,coverage,mutants --out $(CI_OUT)/signoff_function_low_power
 
-# The 1.41 GHz flow with ECO 1 and the 1.6 GHz grade's flow run side by side,
-# each with its own build folder, and each one's output is printed when it ends.
+# The flows of the 1.41 GHz part with ECO 1, of the 1.6 GHz grade and of the
+# low-power revision run side by side, each in its own build folder, and each
+# one's output is printed when it ends.
 ci:
 	$(MAKE) model-check
 	$(MAKE) function-check
-	$(MAKE) -j 2 --output-sync=recurse ci-flow ci-flow-1600
+	$(MAKE) -j 3 --output-sync=recurse ci-flow ci-flow-1600 ci-flow-low-power
 	$(MAKE) own-checks
