@@ -163,6 +163,33 @@ The 1.6 GHz grade is a new layout of the same RTL at 625 ps, with ``scan_en`` ti
      - None in the flow. The next run placed those cells anew (G2's buffer moved placement) and routed clean; a layout with markers is not taken further.
      - the route checks' router violations in ``make ci-flow-1600``; sign-off routing and DRC
 
+Clock gating of the low-power revision
+--------------------------------------
+
+The plan of the 43 clock gates of release 1.3 was reviewed before its RTL was written, by a reviewer who got only the requirements, the specification and the change. The cases worked were a gated port in the cycle after a stall, a reset in mid-traffic and the first access after it, scan shift and capture, read data held across gated cycles against the kit's unknown data after an edge without a read, the enable's setup against the SRAM clock's lead, hold at the SRAM inputs through the gate, each register gate's enable against the RTL's load conditions, power-up, and the saving. Two faults were found:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - An ICGx2 behind the SRAM's BUFx8 makes the macro's clock pins about 28 ps later at FF and 56 ps later at SS. Eighteen of the 19 SRAMs already take their tap from the net below the root, so the tap search can't win the time back, and the worst SRAM write hold at FF would fall from +24.5 ps to about -5 ps. In the first trial ``g_posterior[6]`` got its clock 6 ps after the registers at FF.
+     - medium
+     - The clock-tree step puts each memory gate in place of the macro's BUFx8, sized to ICGx5 and driving one pin, and measures the lead at the latest pin behind the gates. The pins then arrive within 3 ps of release 1.1's (run 036).
+     - the clock-tree log of every run; sign-off hold at FF on the SRAM inputs
+   * - L2
+     - The plan gave ``scan_en`` only to the memory wrappers. The packer and the loader have no ``scan_en`` input, so the read-out and input-beat gates would have had no test enable, and after a reset their 2,259 flops would take no shift edge, which breaks every chain through them.
+     - low
+     - Both units take ``scan_en`` and every new gate has it as its test enable.
+     - ``make scan-shift`` in ``make own-checks-low-power``, which shifts every chain through all flops
+
+The other cases worked without a fault. Every memory gate takes the wrapper's registered enable, which equals the macro's own enable pin at every edge, so the macro sees each access of release 1.1 at the same edge. The output registers load only in the cycle after a read edge, so no held or unknown word is taken. The read-out gate is open at every reset edge and covers every push into the FIFO. Each register gate's enable covers every load whose value is read later.
+
 Checks that need a layout
 -------------------------
 

@@ -400,6 +400,8 @@ slip node             1      a codeword starts, the belief array is set or reloa
 
 The slip unit's word path is on the ungated clock, so a codeword decoded with slip disabled passes through it with the gate shut.
 
+The low-power revision (release 1.3) adds 43 gates on the SRAM ports and on idle register groups (see Low-power revision).
+
 Reset tree
 ~~~~~~~~~~
 
@@ -585,3 +587,94 @@ What the grade changes:
 
 The 1.41 GHz part stays as released: with the variables unset, every stage gives release 1.0's and ECO 1's databases byte for byte, and ``make signoff`` and ``make release`` still judge release 1.1.
 
+Low-power revision
+------------------
+
+Release 1.3 is the 1.41 GHz part with its clock stopped wherever release 1.1 clocks something that has no work. Its target is at most 225 mW at TT with the workload's activity, against 258.5 mW for release 1.1, so that 96 engines take at most 21.6 W (``signoff/gateway_ldpc_low_power.limits.toml``). Every other target is release 1.1's. Its sign-off configuration is ``signoff/gateway_ldpc_low_power.toml``.
+
+Most of the power that can be saved sits in the SRAM clock pins. The kit's Liberty charges every edge of a macro's clock pin whether or not the port is enabled, so in release 1.1 each two-port macro took about 7.8 mW and each LLR macro 4.1 mW whatever its duty (run 034). Each macro port therefore gets a clock gate in its wrapper that passes only the edges at which the port is accessed. The slip unit's word path, the packer's read-out logic and a few wide registers get gates of their own.
+
+What the revision keeps:
+
+- the function, every output in every cycle and every cycle count: 2,109 cycles a codeword, 2,113 from the last input beat to the first output beat, 39 cycles of layer latency
+- the ports, pins, pin order and outline, held by the revision's ``[frozen]`` table to the routed 1.1 database, and the memories, macro placement, M7 bands and power grid of the floorplan
+- the period and port budgets, the uncertainty and derates, the flow's 6 ps hold margin, the clock-tree targets (skew 30 ps, insertion 355 ps before routing), the SRAM clock lead, the ``shift`` mode at 4.0 ns with ``scan_en`` timed as in release 1.1, and every other target: SLVT at most 32% of cells, at most 32 sinks a register, 3% IR drop per rail, 16 scan chains, the floorplan targets, the reset state and the layer latency
+
+What the revision changes:
+
+- the RTL, by ``low_power/clock_gates.patch`` on a copy of ``rtl/`` that make prepares, so that ``rtl/`` stays that of the freeze: 43 gates, and ``scan_en`` into the SRAM wrappers, the LLR banks, the packer and the loader
+- the implementation, anew from synthesis in ``build/low_power``: repairs that time the ``shift`` mode (as in the 1.6 GHz grade), the memory gates in place of the SRAM clock buffers, and global-route margins that leave M6 and the lane south of the rows their tracks
+
+Gates
+~~~~~
+
+Every gate is the kit's ICG behind ``ldpc_clock_gate``, with ``scan_en`` as its test enable, so every gate passes the clock while the chains shift. The cell samples its enable while the clock is low, so an enable that is high in a cycle passes the rising edge at the end of that cycle. Each enable is a register or a few gates after registers. The open fractions are those of the workload run (``+test=workload``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 30 30 16
+
+   * - gate
+     - count
+     - clocks
+     - open while (enable)
+     - open in the workload
+   * - lane group
+     - 8
+     - the eight lanes of the group (release 1.1)
+     - a codeword decodes (``lane_active``, copied one cycle ahead in each group)
+     - 95.2%
+   * - slip node
+     - 1
+     - belief array, lead stages, marginalizers, evidence, normalizer, neighbour terms (release 1.1)
+     - a codeword starts, the belief array is set or reloaded, or a lead or word is in the slip unit with slip on
+     - 48.7%
+   * - SRAM read port
+     - 17
+     - ``rclk`` of each two-port macro
+     - the port reads (``read_enable_q``)
+     - 90.6% posterior, 88.7% delay line, 40.7% edge signs, 71.0% check state, 22.2% slip beliefs
+   * - SRAM write port
+     - 17
+     - ``wclk`` of each two-port macro
+     - the port writes (``write_enable_q``)
+     - 90.6%, 88.7%, 44.4%, 71.0%, 22.2%
+   * - LLR macro
+     - 2
+     - ``clk`` of each LLR macro
+     - the macro reads or writes (``enable_q``)
+     - 12.9%
+   * - LLR request
+     - 2
+     - the LLR wrapper's address and write-data registers (262 flops)
+     - a request is presented (``enable``)
+     - 12.9%
+   * - LLR read word
+     - 2
+     - the LLR wrapper's output register (256 flops)
+     - the cycle after a read (``read_pending``)
+     - 12.0%
+   * - slip word path
+     - 1
+     - the eight posterior ranks and ``result_posterior`` of the slip unit (4,032 flops)
+     - a word is in the path (``word_valid`` or any ``word_stage_valid``)
+     - 26.6%
+   * - read-out
+     - 1
+     - the packer's column registers, estimates, codeword figures and FIFO entries, and the syndrome unit (2,001 flops)
+     - a read-out runs, from ``readout_valid`` until the parity beat is queued, or the packer's reset leaf is set
+     - 3.4%
+   * - input beat
+     - 1
+     - the loader's ``beat_type`` and ``beat_data`` (258 flops)
+     - ``in_ready``
+     - 20.2%
+
+That makes 52 gates. A gate that stays open changes no output. A memory gate passes exactly the edges at which its port's registered enable is set, which is the enable that the macro's own pin takes, so the macros see every access of release 1.1 at the same edge. A register file's read word then stays that of its last read, and the LLR macro's becomes unknown only after a write. The wrapper's output register loads only in the cycle after a read edge, so it never takes a word from an edge without a read. The slip word path runs whatever the slip enable, because a codeword decoded with slip disabled still writes layers 6 and 7 through it, and its ranks are read only for a word that has just passed them. The read-out gate covers every push into the FIFO, because the grant holds the next codeword's first column back until the parity beat of the one before is queued. The syndrome's valid and count flags have a reset, so the packer's reset leaf is part of that gate's enable. No other gated register has a reset, and the loader's gate passes the edge at which the first beat after a reset transfers.
+
+Enable timing
+~~~~~~~~~~~~~
+
+A memory gate sits in the SRAM clock path. The clock-tree step takes each memory gate off the tree with its macro and puts it in place of the macro's BUFx8, sized up to ICGx5 and driving one pin, beside that pin, and feeds it from the tap buffer. The tap search then measures the latest of the macro's pins behind the gates. An ICGx2 behind the BUFx8 would have made the pins about 28 ps later at FF, and with 18 of the 19 SRAMs tapped from the net below the root no higher tap could win that back (``doc/design_review.rst``, L1). With the gates in place of the buffers the pins arrive within 3 ps of release 1.1's (run 036).
+
+The gate's enable takes the same route from the wrapper's register as the macro's own enable pin, and its clock leads the registers by the SRAM clock lead, so its setup has the period less the lead, and its latch closes before the register that launches the enable, so its hold has the lead in hand. The register gates sit on the register tree and see a full cycle. The LLR request gate takes the wrapper's request, about six gates after the loader's and the sequencer's registers.
