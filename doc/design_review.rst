@@ -160,8 +160,8 @@ The 1.6 GHz grade is a new layout of the same RTL at 625 ps, with ``scan_en`` ti
    * - G3
      - Detailed routing left four end-of-line keep-out markers on M2 at the pins of two scan flops in the slip node after its second pass (run 026), with the same 16 tracks of global-route overflow as every other run.
      - medium
-     - None in the flow. The next run placed those cells anew (G2's buffer moved placement) and routed clean; a layout with markers is not taken further.
-     - the route checks' router violations in ``make ci-flow-1600``; sign-off routing and DRC
+     - Each marker comes from the A1 wire of an abutting OAI31xp67 that ends inside the flop's keep-out, with no free site between the cells. When markers outlive the second pass, detailed routing now runs ``flow/route_mend.tcl``: the neighbour on the marker's side moves one site away with the cells that abut it (the flagged cell moves the other way where the row has no room), and only the moved cells' nets and the marker's net are routed again. On a trial route of the grade that brought the class back it mended four markers at two flops, with 15 nets rerouted and timing unchanged (run 034). A marker with no room stays, and the route checks fail on it.
+     - the route checks' router violations in every flow of ``make ci``; sign-off routing and DRC
 
 Clock gating of the low-power revision
 --------------------------------------

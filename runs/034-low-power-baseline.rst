@@ -96,3 +96,71 @@ should give about 34 mW, just enough on their own, so the margin rests on the
 register gates. The flow takes each SRAM gate off the clock tree with its
 macro, places it beside the macro's clock pins and keeps the SRAM clock lead
 measured at the macro pin behind it (``flow/cts.tcl``).
+
+The global-route overflow
+-------------------------
+
+Every global route since release 1.0 has ended with 16 gcell edges over the
+router's adjusted capacity after the incremental route that follows repair,
+which detailed routing then cleared. We read the layer of each edge from the
+router's gcell grid on a copy of release 1.1's clock-tree database:
+
+- 12 on M6 over the two back-to-back macro pairs of the south band,
+  ``g_delay_line[2]`` with ``g_delay_line[3]`` (x 132.2 to 145.9 um) and
+  ``u_check_state_1`` with ``g_delay_line[4]`` (x 174.4 to 187.5 um), at
+  y 8 to 22 um
+- 2 on M2 in the 1.08 um lane between the die's south edge and the core,
+  under the east end of the second pair
+- 1 on M2 and 1 on M3 in the slip node's logic, which appear only after
+  repair
+
+At every edge the wires and the taken tracks add up to one track more than
+the layer has, so the margins alone put each one over. The macros block M1 to
+M4, so M6 is the only horizontal layer across a pair, and the M6 landing of
+each supply via stack takes about six of a gcell's nine M6 tracks. The 5% M6
+margin rounds up to one whole track in every gcell, 11.5% of the layer. The
+35% M2 margin, meant for cell pins, also applied in the lane outside the
+rows, where there are none. The nets that cross are read data of the south
+macros (35 of the 64 read-data loads of ``g_delay_line[4]`` stand west of its
+pair). The M5 strips beside the macro pin edges are not the cause: without
+them the same columns overflowed. The first route already left 10 edges, and
+the incremental route's settings changed nothing.
+
+So the cause is the flow's margins on layers that the floorplan fills. With
+M6 left without margin and the M2 margin kept over the rows alone, the 1.41
+GHz part's global route ended with no overflow, but its routed hold fell from
++7.3 ps to +6.0 ps (+5.9 to +6.4 ps on three more draws), and the 1.6 GHz
+grade kept 5 edges and got four router markers. It would also have changed
+release 1.0's database. The change is therefore behind a setting,
+``FLOW_MACRO_LANES``, that the low-power revision alone sets, and the released
+parts keep their margins and their databases. In the revision's second route
+(run 037) it left 3 edges after repair in place of 8, two of them in the logic
+near x 53 um and one in the south lane, all with free tracks.
+
+Router markers at cell pins
+---------------------------
+
+The trial route of the grade with the margin change above brought back the
+marker class of run 026 (review G3): four end-of-line keep-out markers on M2
+at ``u_slip.word_delay[623]`` and ``u_slip.llr_pipe[477]``. At each flop an
+abutting OAI31xp67's A1 wire ends inside the flop's keep-out, with no free
+site between the two cells. ``flow/route_mend.tcl``, which detailed routing
+now runs only when markers outlive its second pass, moved the neighbour one
+site away with the cells that abut it and routed only the touched nets again:
+
+==============================  =================  =================
+figure                          before the mend    after the mend
+==============================  =================  =================
+router markers                  4                  0
+cells moved                     none               4 (2 per flop)
+nets routed again               none               15
+setup WNS at SS, routed         +15.3 ps           +15.3 ps
+hold WNS at FF, routed          +7.3 ps            +7.3 ps
+shift hold at SS / FF, routed   +22.1 / +7.3 ps    +22.1 / +7.3 ps
+==============================  =================  =================
+
+With the push limited to one cell, one flop was mended by moving the flop
+itself and the other kept its two markers, which the step reported and the
+route checks counted. Sign-off was not run on the mended trial layout. Layouts
+that route clean never enter the step: release 1.0's routed DEF rebuilt with
+it is byte for byte run 021's.
