@@ -57,6 +57,8 @@ own-checks:
 
 targets: vt-mix register-fanout clock-tree layer-latency floorplan-targets
 
+include checks/lockstep.mk
+
 scan-shift:
 	@mkdir -p $(CHECKS_DIR)/scan
 	@if [ -n "$(SCAN_NETLIST)" ]; then \
