@@ -58,6 +58,7 @@ own-checks:
 targets: vt-mix register-fanout clock-tree layer-latency floorplan-targets
 
 include checks/lockstep.mk
+include checks/gates_open.mk
 
 scan-shift:
 	@mkdir -p $(CHECKS_DIR)/scan
