@@ -27,3 +27,11 @@ sdc = ["build/low_power/source/constraints/shift.sdc"]
 start = "build/eco/final/gateway_ldpc.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the revision is a new layout of clock-gated RTL inside release 1.1's outline, pins and pin order, so that the DSP places it at the same pitch in place of release 1.1"
+
+# The bench again with every clock gate held open at random through scan_en. A
+# gate in front of a macro port makes the macro's own enable pin redundant while
+# scan_en is 0, so only this bench sees a fault in that pin.
+[[extra_bench]]
+top = "gateway_ldpc_gates_open_tb"
+files = ["tb/gateway_ldpc_tb.sv", "checks/gates_open_tb.sv"]
+plusargs = ["+test=workload", "+test=reset", "+test=stalls +seed=5 +set=slip"]
