@@ -25,5 +25,6 @@ function-check:
 ci:
 	$(MAKE) model-check
 	$(MAKE) function-check
+	$(MAKE) lockstep-low-power gates-open-low-power
 	$(MAKE) -j 3 --output-sync=recurse ci-flow ci-flow-1600 ci-flow-low-power
 	$(MAKE) own-checks

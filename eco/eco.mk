@@ -19,7 +19,7 @@ eco-source:
 	@mkdir -p $(ECO_SOURCE).new
 	@cp -r $(ECO_COPY) $(ECO_SOURCE).new/
 	@for patch in $(ECO_PATCHES); do \
-		patch -p1 -s -d $(ECO_SOURCE).new < $$patch || { echo "ECO: $$patch does not apply"; exit 1; }; \
+		patch -p1 -s --no-backup-if-mismatch -d $(ECO_SOURCE).new < $$patch || { echo "ECO: $$patch does not apply"; exit 1; }; \
 	done
 	@if diff -r -q $(ECO_SOURCE).new $(ECO_SOURCE) > /dev/null 2>&1; then \
 		rm -rf $(ECO_SOURCE).new; \

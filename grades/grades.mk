@@ -23,7 +23,7 @@ define variant_source
 	@mkdir -p $(1).new
 	@cp -r $(ECO_COPY) signoff $(1).new/
 	@for patch in $(2); do \
-		patch -p1 -s -d $(1).new < $$patch || { echo "$(3): $$patch does not apply"; exit 1; }; \
+		patch -p1 -s --no-backup-if-mismatch -d $(1).new < $$patch || { echo "$(3): $$patch does not apply"; exit 1; }; \
 	done
 	@if diff -r -q $(1).new $(1) > /dev/null 2>&1; then \
 		rm -rf $(1).new; \
@@ -127,6 +127,10 @@ ci-flow-low-power: early-low-power
 	@$(LP_MAKE) equiv || { grep -q '^$(DESIGN)_low_power:equiv-rtl[[:space:]]' signoff/pending && \
 		echo "equivalence with the RTL is open, as signoff/pending lists under $(DESIGN)_low_power:equiv-rtl"; }
 
+# The revision from a clean checkout: release 1.1's database first, which the
+# [frozen] table compares, then the revision through routing, GDS, the hand-off
+# views and their check, the whole sign-off, the own checks with the lockstep
+# against release 1.1 and the bench with the gates held open, and equivalence.
 signoff-low-power:
 	$(MAKE) route eco
 	$(MAKE) route-low-power
@@ -137,6 +141,7 @@ signoff-low-power:
 	tail -n 3 $(LOGS)/signoff_low_power.log; \
 	tail -n 1 $(LOGS)/signoff_low_power.log | grep -q '^SIGNOFF PASS' || { echo "sign-off: not passed, log in $(LOGS)/signoff_low_power.log"; status=1; }; \
 	$(LP_MAKE) own-checks || status=1; \
+	$(MAKE) lockstep-low-power gates-open-low-power || status=1; \
 	$(LP_MAKE) equiv || status=1; \
 	if [ $$status -eq 0 ]; then echo "make signoff-low-power: PASS"; else echo "make signoff-low-power: FAIL"; fi; \
 	exit $$status
