@@ -3,7 +3,7 @@ Gateway-LDPC integration notes
 
 Gateway-LDPC is one LDPC decoder engine of the 100G coherent access DSP, delivered as a flat hard macro in ASAP7 that runs at 1.41 GHz, or at 1.6 GHz in its second grade. The DSP places 96 copies in its engine array after the demapper. Each copy takes channel LLRs on its west edge, returns decoded bits on its east edge and has its test pins on the south edge. These notes are for the owner of the DSP's top level. The behaviour at the ports is specified in ``doc/interface.rst``, and the design, floorplan and clocking in ``doc/specification.rst``.
 
-This is release 1.2. Its 1.41 GHz part is release 1.1, unchanged, and the 1.6 GHz grade has a section of its own below. Release 1.1 is the routed database of release 1.0 with one ECO, which times ``scan_en`` through the handover between shift and capture (``eco/README.rst``). The layout figures below come from run 021, in which ``make signoff`` built commit 94a4574 from a fresh clone, and the sign-off figures from run 022, the release run on that same build. The RTL is frozen at commit 917d1bb and is the same in every release and in both grades.
+This is release 1.3. Its 1.41 GHz part is release 1.1, unchanged, and the 1.6 GHz grade of release 1.2 and the low-power revision of release 1.3 have sections of their own below. Release 1.1 is the routed database of release 1.0 with one ECO, which times ``scan_en`` through the handover between shift and capture (``eco/README.rst``). The layout figures below come from run 021, in which ``make signoff`` built commit 94a4574 from a fresh clone, and the sign-off figures from run 022, the release run on that same build. The RTL is frozen at commit 917d1bb and is the same in every release and in both grades.
 
 The 1.6 GHz grade
 -----------------
@@ -36,6 +36,46 @@ payload per engine                          1.37 Gb/s                   1.55 Gb/
 ==========================================  ==========================  ==========================
 
 The grade's sign-off figures come from run 033 and the latencies from the views of run 032, built from commit bc1fcb8; runs 027, 028, 030 and 031 gave the same on the same layout. Power is taken as for the 1.41 GHz part (Power below), with the workload simulated at 625 ps; its SRAM part rests on the kit's typical-only views, so it is an estimate too. Of the 27.5 mW more, 18.7 mW are the SRAMs', whose power follows the clock, and the standard cells take the rest. The grade's port budgets are in the table of Port budgets below.
+
+The low-power revision
+----------------------
+
+Release 1.3 adds a low-power revision of the 1.41 GHz part: the same function, cycle counts, ports, pins, pin order, outline, macro placement and M7 bands, with 43 more clock gates, so that the workload takes 201.2 mW at TT in place of 258.5 mW. It is a layout of its own, built by ``make signoff-low-power`` in ``build/low_power`` from a copy of the project with the revision's RTL patch (``low_power/``), and its views are written by the same steps into ``build/low_power/views/`` with the same file names. It takes the place of release 1.1 at the same pitch, and its figures below come from the sign-off of ``make signoff-low-power`` from a fresh clone of commit 1917b4a (run 038).
+
+To use the revision, the top changes:
+
+- its balance against the revision's clock latency, 307.7 ps at SS against 282.8 ps for release 1.1, since the tree balances the free tree against the new register gates
+- the views: the revision's netlist, Liberty, SPEF, SDC and GDS replace release 1.1's; its abstract has the same outline, pins and M7 bands
+- its power budget, about 0.78 times release 1.1's
+
+Nothing else changes: the port budgets, the behaviour at the ports and every cycle count are the same, and so are the ``shift`` mode and the scan rules.
+
+==========================================  ==========================  ==========================
+figure                                      release 1.1 (run 022)       release 1.3 (run 038)
+==========================================  ==========================  ==========================
+setup slack at SS / TT / FF                 +53.2 / +135.1 / +178.9 ps  +27.5 / +123.9 / +171.1 ps
+hold slack at SS / TT / FF, both modes      +20.6 / +11.5 / +7.1 ps     +21.7 / +12.4 / +7.1 ps
+mean clock arrival at SS / TT / FF, views   282.8 / 209.6 / 168.2 ps    307.7 / 227.7 / 181.6 ps
+clock skew at the registers, sign-off       18.2 ps                     25.6 ps
+power at TT with the workload, an estimate  258.5 mW                    201.2 mW
+the same for 96 engines                     24.8 W                      19.3 W
+static IR drop, engine's own                2.20% (15.4 mV)             2.02% (14.1 mV)
+==========================================  ==========================  ==========================
+
+The revision's power by part, one engine and 96, on the same basis as below:
+
+=========================================  ==========  ==========  =======================  ====================================================
+part                                       one engine  96 engines  release 1.1, one engine  basis
+=========================================  ==========  ==========  =======================  ====================================================
+SRAM macros, their Liberty                 106.2 mW    10.20 W     140.3 mW                 the kit's typical-only SRAM views, so an estimate
+SRAM macros, the specification's addition  30.5 mW     2.93 W      30.5 mW                  1.5 mW per two-port and 2.5 mW per single-port macro
+registers                                  39.7 mW     3.81 W      53.5 mW                  the kit's Liberty at TT with the workload's activity
+clock tree, gates included                 14.2 mW     1.36 W      19.8 mW                  the same
+other logic                                10.6 mW     1.02 W      14.4 mW                  the same
+all                                        201.2 mW    19.3 W      258.5 mW                 sign-off's ``power_mw``
+=========================================  ==========  ==========  =======================  ====================================================
+
+The SRAM gates take 34.1 mW of the 57.3 mW saved, the register gates 13.8 mW, and the clock tree behind them and the logic that follows the gated registers the rest. The parts come from ``scripts/power_parts.py`` on sign-off's power folder (runs 034 and 037). The revision's SDC files move by 80.0 ps and 126.1 ps earlier at TT and FF, and ``make views-check-low-power`` holds them and its models to its layout.
 
 Hand-off
 --------

@@ -1,6 +1,41 @@
 Gateway-LDPC release notes
 ==========================
 
+Release 1.3
+-----------
+
+Release 1.3 is the low-power revision of the 1.41 GHz part: the same function, cycle counts, ports, pins, outline, memories and timing targets as release 1.1, with the workload's power at TT at most 225 mW (``signoff/gateway_ldpc_low_power.limits.toml``). Release 1.1 took 258.5 mW, most of it in SRAM clock pins that the kit's views charge at every edge whatever the enables. The revision is a new layout from synthesis, built by ``make signoff-low-power`` in ``build/low_power`` and judged with ``signoff/gateway_ldpc_low_power.toml``, whose ``[frozen]`` table holds its ports, pins, pin order and outline to the routed 1.1 database. Releases 1.0 to 1.2 are unchanged and build byte for byte as before.
+
+What changed
+~~~~~~~~~~~~
+
+- 43 clock gates in the RTL, from ``low_power/clock_gates.patch`` on a copy of the frozen ``rtl/``: one on each SRAM port from its registered enable, and gates on the slip unit's word path, the packer's read-out logic, the LLR wrappers' request and read registers and the loader's beat registers, each with ``scan_en`` as its test enable (the specification's section on the low-power revision). The packer and the loader take ``scan_en``.
+- The clock tree puts each memory gate in place of its macro's clock buffer, sized to ICGx5, and keeps the SRAM clock lead measured behind the gates (``flow/cts.tcl``). Releases 1.0 to 1.2 have no such gate, and their clock-tree databases are unchanged.
+- Global route leaves M6 over the SRAMs and the M2 lane south of the rows their tracks in the revision (``FLOW_MACRO_LANES``), which takes the overflow before detailed routing from 8 edges to 3. The cause of the overflow of every earlier run is in run 034.
+- Detailed routing mends router markers at cell pins that outlive its second pass (``flow/route_mend.tcl``, review G3). Layouts that route clean never enter the step.
+- Own checks for the revision: a lockstep of every output in every cycle against release 1.1 in all bench runs (``make lockstep-low-power``), the bench with the gates held open at random (``make gates-open-low-power``), and the scan capture test comparing every macro clock pin with the RTL (``low_power/capture_gates.patch``).
+- ``make capture-timed-1600`` runs the capture test with routed delays on the 1.6 GHz grade, which passed at SS and FF (run 035).
+
+Views
+~~~~~
+
+The revision's views are the same files as release 1.1's, shift-mode models included, in ``build/low_power/views/``, written by ``make signoff-low-power`` or ``make views-low-power`` from the revision's routed database and checked by ``make views-check-low-power``.
+
+Sign-off
+~~~~~~~~
+
+The whole sign-off of the revision passed on the working build with ``--record`` (run 037), which gave it its rows in ``runs/signoff.csv``. ``make signoff-low-power`` then ran from a fresh clone of commit 1917b4a with an empty build folder and passed with the same figures (run 038).
+
+Weaknesses and misses
+~~~~~~~~~~~~~~~~~~~~~
+
+Those of 1.1 and 1.0 below stand for the revision too. Added for it:
+
+- The clock latency at the registers grew from 282.0 ps to 308.6 ps at SS, because the tree balances the free tree against the new register gates. The top balances against the revision's views.
+- Two mutants survive that no test at the ports can catch: ``scan_en`` inverted at one memory gate's test enable, which only keeps that gate open, and a wrapper's read register held enabled, which release 1.1 lists too.
+- The lockstep check starts from unknown register values and so shows no power-up hazard of a gated register.
+- Global route still ends with 3 edges over the adjusted capacity, all with free tracks, which detailed routing clears.
+
 Release 1.2
 -----------
 
@@ -47,8 +82,8 @@ Weaknesses and misses
 Those of 1.1 and 1.0 below stand for both parts. Added for the grade:
 
 - Hold at FF keeps the flow's 6 ps margin and no more: +7.6 ps in sign-off.
-- One grade run ended with four router markers at two flops' pins (``doc/design_review.rst``, G3); the flow has no mend for them beyond its second routing pass, and CI fails on any.
-- The timed capture with SDF delays was not run on the grade; its capture test ran with zero delay.
+- One grade run ended with four router markers at two flops' pins (``doc/design_review.rst``, G3); the flow had no mend for them beyond its second routing pass in release 1.2, and CI fails on any. Release 1.3 adds one.
+- The timed capture with SDF delays was not run on the grade in release 1.2; it passed at SS and FF later (run 035).
 
 Release 1.1
 -----------

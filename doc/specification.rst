@@ -678,3 +678,10 @@ Enable timing
 A memory gate sits in the SRAM clock path. The clock-tree step takes each memory gate off the tree with its macro and puts it in place of the macro's BUFx8, sized up to ICGx5 and driving one pin, beside that pin, and feeds it from the tap buffer. The tap search then measures the latest of the macro's pins behind the gates. An ICGx2 behind the BUFx8 would have made the pins about 28 ps later at FF, and with 18 of the 19 SRAMs tapped from the net below the root no higher tap could win that back (``doc/design_review.rst``, L1). With the gates in place of the buffers the pins arrive within 3 ps of release 1.1's (run 036).
 
 The gate's enable takes the same route from the wrapper's register as the macro's own enable pin, and its clock leads the registers by the SRAM clock lead, so its setup has the period less the lead, and its latch closes before the register that launches the enable, so its hold has the lead in hand. The register gates sit on the register tree and see a full cycle. The LLR request gate takes the wrapper's request, about six gates after the loader's and the sequencer's registers.
+
+Results
+~~~~~~~
+
+In run 038 the workload takes 201.2 mW at TT against 258.5 mW for release 1.1. The SRAM macros' Liberty power falls from 140.3 mW to 106.2 mW, most of it at the LLR banks, the slip beliefs and the edge signs, whose ports idle most. The registers fall from 53.5 mW to 39.7 mW, the clock tree from 19.8 mW to 14.2 mW and the rest of the logic from 14.4 mW to 10.6 mW, because the gated registers no longer toggle what follows them. Each gate's enable was high in the workload as often as the table above gives, read from the same run's activity.
+
+The new register gates put about 7,000 flops behind gates, and the tree builder balances the free tree against them, so the insertion delay at SS before routing is 329.8 to 344.8 ps (limit 355 ps), with a skew of 14.9 ps, against 303.0 to 319.2 ps in release 1.1 (run 038). The mean clock arrival at the registers of the routed layout is 307.7 ps at SS, 24.9 ps more than release 1.1's, and the top balances against it as the views give it. Before routing, the memory clock pins lead the mean register arrival by 39 to 82 ps at FF.

@@ -1,5 +1,5 @@
 034 Release 1.1's power at 709 ps by part, and the plan of release 1.3
-=====================================================================
+======================================================================
 
 Release 1.3 must take at most 225 mW at TT on the workload, 13% below release
 1.1, with the same function, cycle counts, outline, pins, memories and timing

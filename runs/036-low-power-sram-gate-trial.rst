@@ -1,5 +1,5 @@
 036 Low-power revision: a trial of the SRAM port gates, and the lead behind them
-===============================================================================
+================================================================================
 
 Before the revision's RTL was written, we tried the largest part of the plan
 (run 034) on the flow: a gate on every SRAM port from its registered enable,

@@ -1,5 +1,5 @@
 037 Low-power revision: first implementation, and its whole sign-off with --record
-=================================================================================
+==================================================================================
 
 The revision's RTL (``low_power/clock_gates.patch``, 43 new gates) was taken
 through the flow twice, then signed off on the second layout.
@@ -38,7 +38,7 @@ Whole sign-off
 models of both modes within 3.0 ps of the layout at SS, TT and FF, none of
 4,836 abstract M7 shapes in the bands), then ``signoff run
 signoff/gateway_ldpc_low_power.toml --record -j 4 --out
-build/signoff_low_power_record`` at commit 86e73b1, 2,671 s with the own
+build/signoff_low_power_record`` with the working tree of commit 402afeb, 2,671 s with the own
 checks and equivalence::
 
     PASS  frozen       4 of 4 items passed, 402 s

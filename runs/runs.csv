@@ -31,3 +31,9 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 031-release-1-2,88bff37 (not in history),release,23.8,0.0,7.6,16,0,17054.5,111120
 032-make-signoff-1600-from-the-landed-commits,bc1fcb8,signoff,23.8,0.0,7.6,16,0,17054.5,111120
 033-release-1-2-from-the-landed-commits,bc1fcb8,release,23.8,0.0,7.6,16,0,17054.5,111120
+034-low-power-baseline,b4c45df,power of release 1.1,53.2,0.0,7.1,16,0,17209.5,110728
+035-grade-1600-timed-capture,05a43a2,timed capture,23.8,0.0,7.6,16,0,17054.5,111120
+036-low-power-sram-gate-trial,729a528 with a trial patch,route,21.3,0.0,7.2,not kept,0,16946.4,109802
+037-low-power-implementation,402afeb,signoff,27.5,0.0,7.1,3,0,16945.1,110323
+038-make-signoff-low-power,1917b4a,signoff,27.5,0.0,7.1,3,0,16945.1,110323
+040-low-power-timed-capture-and-ci,1917b4a,ci,19.1,0.0,7.2,3,0,16945.1,110323
