@@ -9,18 +9,18 @@ Two routes
 
 ``make route-low-power`` with ``THREADS=8``:
 
-==============================  =======================  =======================
-figure                          route 1 (commit d3b60ab) route 2 (commit 6ae01fa)
-==============================  =======================  =======================
-global-route margins            release 1.1's            ``FLOW_MACRO_LANES``
-overflow after repair           8 edges                  3 edges
-setup WNS at SS, routed         +23.1 ps                 +19.1 ps
-hold WNS at FF, routed          +7.2 ps                  +7.2 ps
-shift hold at SS / FF           +13.7 / +7.2 ps          +19.6 / +7.2 ps
-router markers                  0                        0
-cells, cell area                110,267, 16,925.5 um2    110,323, 16,945.1 um2
-power at TT (sign-off)          201.1 mW                 201.2 mW
-==============================  =======================  =======================
+=======================  ========================  ========================
+figure                   route 1 (commit d3b60ab)  route 2 (commit 6ae01fa)
+=======================  ========================  ========================
+global-route margins     release 1.1's             ``FLOW_MACRO_LANES``
+overflow after repair    8 edges                   3 edges
+setup WNS at SS, routed  +23.1 ps                  +19.1 ps
+hold WNS at FF, routed   +7.2 ps                   +7.2 ps
+shift hold at SS / FF    +13.7 / +7.2 ps           +19.6 / +7.2 ps
+router markers           0                         0
+cells, cell area         110,267, 16,925.5 um2     110,323, 16,945.1 um2
+power at TT (sign-off)   201.1 mW                  201.2 mW
+=======================  ========================  ========================
 
 Both take the memory gates off the tree in place of the SRAM buffers (run
 036). The new register gates put about 7,000 flops behind gates, and the tree
