@@ -40,7 +40,7 @@ The grade's sign-off figures come from run 033 and the latencies from the views 
 The low-power revision
 ----------------------
 
-Release 1.3 adds a low-power revision of the 1.41 GHz part: the same function, cycle counts, ports, pins, pin order, outline, macro placement and M7 bands, with 43 more clock gates, so that the workload takes 201.2 mW at TT in place of 258.5 mW. It is a layout of its own, built by ``make signoff-low-power`` in ``build/low_power`` from a copy of the project with the revision's RTL patch (``low_power/``), and its views are written by the same steps into ``build/low_power/views/`` with the same file names. It takes the place of release 1.1 at the same pitch, and its figures below come from the sign-off of ``make signoff-low-power`` from a fresh clone of commit 1917b4a (run 038).
+Release 1.3 adds a low-power revision of the 1.41 GHz part: the same function, cycle counts, ports, pins, pin order, outline, macro placement and M7 bands, with 43 more clock gates, so that the workload takes 201.2 mW at TT in place of 258.5 mW. It is a layout of its own, built by ``make signoff-low-power`` in ``build/low_power`` from a copy of the project with the revision's RTL patch (``low_power/``), and its views are written by the same steps into ``build/low_power/views/`` with the same file names. It takes the place of release 1.1 at the same pitch, and its figures below come from the sign-off of ``make signoff-low-power`` from a fresh clone of commit 1917b4a (run 038), which its release run on the same build repeated (run 039).
 
 To use the revision, the top changes:
 

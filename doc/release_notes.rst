@@ -24,7 +24,22 @@ The revision's views are the same files as release 1.1's, shift-mode models incl
 Sign-off
 ~~~~~~~~
 
-The whole sign-off of the revision passed on the working build with ``--record`` (run 037), which gave it its rows in ``runs/signoff.csv``. ``make signoff-low-power`` then ran from a fresh clone of commit 1917b4a with an empty build folder and passed with the same figures (run 038).
+The whole sign-off of the revision passed on the working build with ``--record`` (run 037), which gave it its rows in ``runs/signoff.csv``. ``make signoff-low-power`` then ran from a fresh clone of commit 1917b4a with an empty build folder and passed with the same figures (run 038), and ``make release-low-power`` passed with nothing open on the same build (run 039). Release 1.3 is signed off at commit 1917b4a.
+
+==============================  ==========================  ==========================
+figure                          release 1.1 (run 022)       release 1.3 (run 039)
+==============================  ==========================  ==========================
+power at TT, workload           258.5 mW, an estimate       201.2 mW, an estimate
+setup at SS / TT / FF           +53.2 / +135.1 / +178.9 ps  +27.5 / +123.9 / +171.1 ps
+hold at SS / TT / FF            +20.6 / +11.5 / +7.1 ps     +21.7 / +12.4 / +7.1 ps
+worst port setup at SS          +51.7 ps (``out_ready``)    +45.5 ps (``out_ready``)
+clock at the registers          18.2 ps skew, 282.0 ps      25.6 ps skew, 308.6 ps
+static IR drop                  2.20% (15.4 mV)             2.02% (14.1 mV)
+cells, routed                   110,728                     110,323
+SLVT share                      10.81%                      8.44%
+cell area                       17,209.5 um2                16,945.1 um2
+wire length                     895,713 um                  898,634 um
+==============================  ==========================  ==========================
 
 Weaknesses and misses
 ~~~~~~~~~~~~~~~~~~~~~

@@ -36,4 +36,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 036-low-power-sram-gate-trial,729a528 with a trial patch,route,21.3,0.0,7.2,not kept,0,16946.4,109802
 037-low-power-implementation,402afeb,signoff,27.5,0.0,7.1,3,0,16945.1,110323
 038-make-signoff-low-power,1917b4a,signoff,27.5,0.0,7.1,3,0,16945.1,110323
+039-release-1-3,1917b4a,release,27.5,0.0,7.1,3,0,16945.1,110323
 040-low-power-timed-capture-and-ci,1917b4a,ci,19.1,0.0,7.2,3,0,16945.1,110323

@@ -26,7 +26,7 @@ The third picture is the low-power revision of run 037, which run 038 rebuilt, w
 
 The engine is one level with no hardened blocks inside, so its flat timing is the level's own timing. The RTL is that of commit 917d1bb, at which it is frozen, in both parts.
 
-For the 1.41 GHz part (release 1.1), layout figures come from run 021, in which `make signoff` built commit 94a4574 from a fresh clone with an empty build folder (`runs/021-make-signoff-release-1-1.rst`), and sign-off figures from run 022, the release run (`make release`) on that same build (`runs/022-release-1-1.rst`). For the 1.6 GHz grade, layout and own-check figures come from run 032, in which `make signoff-1600` built commit bc1fcb8 from a fresh clone with an empty build folder (`runs/032-make-signoff-1600-from-the-landed-commits.rst`), and sign-off figures from run 033, the release run (`make release-1600`) on that same build (`runs/033-release-1-2-from-the-landed-commits.rst`). They equal those of runs 027, 028, 030 and 031, which ran on the same files before they landed. For the low-power revision, layout, own-check and sign-off figures come from run 038, in which `make signoff-low-power` built commit 1917b4a from a fresh clone with an empty build folder and signed it off (`runs/038-make-signoff-low-power.rst`). They equal those of run 037 on the same layout.
+For the 1.41 GHz part (release 1.1), layout figures come from run 021, in which `make signoff` built commit 94a4574 from a fresh clone with an empty build folder (`runs/021-make-signoff-release-1-1.rst`), and sign-off figures from run 022, the release run (`make release`) on that same build (`runs/022-release-1-1.rst`). For the 1.6 GHz grade, layout and own-check figures come from run 032, in which `make signoff-1600` built commit bc1fcb8 from a fresh clone with an empty build folder (`runs/032-make-signoff-1600-from-the-landed-commits.rst`), and sign-off figures from run 033, the release run (`make release-1600`) on that same build (`runs/033-release-1-2-from-the-landed-commits.rst`). They equal those of runs 027, 028, 030 and 031, which ran on the same files before they landed. For the low-power revision, layout, own-check and sign-off figures come from run 038, in which `make signoff-low-power` built commit 1917b4a from a fresh clone with an empty build folder and signed it off (`runs/038-make-signoff-low-power.rst`), and the release run (`make release-low-power`) on that same build gave the same (`runs/039-release-1-3.rst`, which compares the revision with release 1.1 figure by figure). They equal those of run 037 on the same layout.
 
 | target | limit | 1.41 GHz part, release 1.1 | source | 1.6 GHz grade | source | low-power revision, release 1.3 | source |
 |---|---|---|---|---|---|---|---|
@@ -60,7 +60,7 @@ Release 1.1 (the 1.41 GHz part) is signed off. `make signoff` from a fresh clone
 
 The 1.6 GHz grade (release 1.2) is signed off. It met 625 ps in its first run after the baseline (run 024, +9.7 ps in the flow) and kept it while the flow took over `scan_en`'s hold from ECO 1 (runs 025 to 027). `make signoff-1600` from a fresh clone of bc1fcb8 ended in SIGNOFF PASS with its views check, eight own checks and equivalence passing (run 032), and the release bars passed on that build with nothing open (run 033). `make ci` passed with the grade's flow at bc1fcb8 (run 032). The DRC deck of sign-off judged 76 of the die's 378 windows, and the SRAMs have typical timing views only, so paths through them and their power are estimates.
 
-The low-power revision (release 1.3) meets its power limit with 23.8 mW in hand: 201.2 mW at TT against 225 mW. `make signoff-low-power` from a fresh clone of 1917b4a with an empty build folder ended in SIGNOFF PASS on `signoff/gateway_ldpc_low_power.toml` with its views check, eight own checks, the lockstep against release 1.1, the bench with the gates held open and equivalence passing (run 038), and `make ci` passed at 1917b4a with the revision's flow beside the other two (run 040). The release run on that build has not yet ended, so release 1.3 is not yet signed off.
+The low-power revision (release 1.3) meets its power limit with 23.8 mW in hand: 201.2 mW at TT against 225 mW. `make signoff-low-power` from a fresh clone of 1917b4a with an empty build folder ended in SIGNOFF PASS on `signoff/gateway_ldpc_low_power.toml` with its views check, eight own checks, the lockstep against release 1.1, the bench with the gates held open and equivalence passing (run 038), and `make release-low-power` on that build passed with nothing open (run 039). `make ci` passed at 1917b4a with the revision's flow beside the other two (run 040). Release 1.3 is signed off at commit 1917b4a.
 
 Closed:
 - specification, interface and the plan review with its test for every finding (`doc/`)
@@ -73,7 +73,7 @@ Closed:
 - ECO 1 on the routed 1.0 database: `scan_en` timed in the `shift` mode, two delay cells on its trunk, a `[frozen]` sign-off configuration with its own goals, and a scan capture test against the RTL, also run with the routed delays at SS and FF (`eco/`, `runs/020-eco-scan-enable-timing.rst`)
 - equivalence of the routed netlist with the RTL (`make equiv`), proved in two jobs through the synthesized netlist, for every power-up in which each register copy holds its original's value (`runs/013-equivalence-through-synthesis.rst`)
 - the project's own checks (`make eco-own-checks`): scan shift through all 16 chains, scan capture, the four-state reset state, Vt mix, register fanout, clock tree, layer latency and the floorplan targets, each seen to fail on a bad input in `tests/cases/checks/`
-- release 1.3, the low-power revision: release 1.1's power by part and the plan (`runs/034-low-power-baseline.rst`), the plan of the 43 clock gates reviewed before its RTL with its two findings fixed (`doc/design_review.rst`, L1 and L2), the RTL as a patch on a copy (`low_power/`), the memory gates in place of the SRAM clock buffers so that the SRAM clock lead holds (run 036), its sign-off with `--record` (run 037), `make signoff-low-power` from a fresh clone (run 038), the timed capture at SS and FF and CI with three flows (run 040)
+- release 1.3, the low-power revision, signed off at 1917b4a (runs 038 and 039): release 1.1's power by part and the plan (`runs/034-low-power-baseline.rst`), the plan of the 43 clock gates reviewed before its RTL with its two findings fixed (`doc/design_review.rst`, L1 and L2), the RTL as a patch on a copy (`low_power/`), the memory gates in place of the SRAM clock buffers so that the SRAM clock lead holds (run 036), its sign-off with `--record` (run 037), `make signoff-low-power` from a fresh clone (run 038), its release run (run 039), the timed capture at SS and FF and CI with three flows (run 040)
 - the cause of the global-route overflow of every run (the flow's margins on M6 over the south macro pairs and on M2 south of the rows), mended in the revision alone, and a scripted mend of router markers at cell pins (run 034, review G3)
 - the 1.6 GHz grade's capture test with routed delays at SS and FF (run 035)
 - release 1.2, the 1.6 GHz grade's implementation at 625 ps: the timing classes of release 1.1 at the grade's period and the plan for each (`runs/023-grade-1600-baseline.rst`), the constraints with the period and budgets as variables that the grade's configuration sets, synthesis at the grade's period and high effort, the `shift` mode in the repair sessions and a buffer on the `scan_en` port, so that the layout gives `scan_en` its hold margin with no ECO, and 10 ps of setup margin before detailed routing (`grades/`, runs 024 to 027); its views, views check, own checks, equivalence and whole sign-off from a fresh clone, and its release run (runs 032 and 033)
@@ -87,7 +87,6 @@ Open:
 - the handed-over SDC gives its numbers at SS, and names the latency by which they move at TT and FF (`doc/integration.rst`).
 - the grade's hold margin is the flow's 6 ps: +7.6 ps at FF in sign-off, with 4,249 endpoints within 15 ps in the flow (run 027).
 - router markers at the pins of two slip-node flops stopped one grade run (run 026). The flow now mends that class after its second routing pass (`flow/route_mend.tcl`), tried on a trial route of the grade with four markers, and no signed-off layout has entered the step (run 034, `doc/design_review.rst`, G3).
-- release 1.3's release run (`make release-low-power`) has not ended on the build of run 038.
 - release 1.3's clock latency at the registers is 308.6 ps at SS against release 1.1's 282.0 ps, because the tree balances the free tree against the new register gates. It meets the insertion target (329.8 to 344.8 ps against 355 ps before routing), and the top balances against the revision's views.
 - two mutants of release 1.3 survive that no test at the ports can catch: `scan_en` inverted at one memory gate's test enable, which only holds that gate open, and a wrapper's read register held enabled, as in release 1.1 (run 037).
 - the lockstep against release 1.1 starts from unknown register values, so it would not show a power-up hazard of a gated register; the reset of the syndrome's flags through the read-out gate rests on the review (`doc/design_review.rst`) and the reset-state check.
