@@ -166,7 +166,7 @@ The 1.6 GHz grade is a new layout of the same RTL at 625 ps, with ``scan_en`` ti
 Clock gating of the low-power revision
 --------------------------------------
 
-The plan of the 43 clock gates of release 1.3 was reviewed before its RTL was written, by a reviewer who got only the requirements, the specification and the change. The cases worked were a gated port in the cycle after a stall, a reset in mid-traffic and the first access after it, scan shift and capture, read data held across gated cycles against the kit's unknown data after an edge without a read, the enable's setup against the SRAM clock's lead, hold at the SRAM inputs through the gate, each register gate's enable against the RTL's load conditions, power-up, and the saving. Two faults were found:
+The plan of the 43 clock gates of release 1.3 was reviewed before its RTL was written, from the requirements, the specification and the change alone, by someone with no part in the change. The cases worked were a gated port in the cycle after a stall, a reset in mid-traffic and the first access after it, scan shift and capture, read data held across gated cycles against the kit's unknown data after an edge without a read, the enable's setup against the SRAM clock's lead, hold at the SRAM inputs through the gate, each register gate's enable against the RTL's load conditions, power-up, and the saving. Two faults were found:
 
 .. list-table::
    :header-rows: 1
