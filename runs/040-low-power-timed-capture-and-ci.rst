@@ -40,3 +40,9 @@ checks with the ``shift`` mode's slack, and equivalence::
     PASS  shift hold wns ss ps   19.6 ps
     PASS  shift hold wns ff ps   7.2 ps
     equivalence: PASS, .../low_power/final/gateway_ldpc.v equals the RTL through .../low_power/synth/gateway_ldpc.v
+
+In the CI clone the routed DEF of release 1.0, that of ECO 1 and that of the
+1.6 GHz grade are byte for byte those that a clone of commit b4c45df built
+(``cmp``), so the flow changes of release 1.3 (the clock-tree step, the
+global-route setting, the marker mend, the copies without backups) leave
+releases 1.0 to 1.2 as they were.
