@@ -79,7 +79,7 @@ Closed:
 - release 1.2, the 1.6 GHz grade's implementation at 625 ps: the timing classes of release 1.1 at the grade's period and the plan for each (`runs/023-grade-1600-baseline.rst`), the constraints with the period and budgets as variables that the grade's configuration sets, synthesis at the grade's period and high effort, the `shift` mode in the repair sessions and a buffer on the `scan_en` port, so that the layout gives `scan_en` its hold margin with no ECO, and 10 ps of setup margin before detailed routing (`grades/`, runs 024 to 027); its views, views check, own checks, equivalence and whole sign-off from a fresh clone, and its release run (runs 032 and 033)
 
 Open:
-- power-ups in which a register copy differs from its original are outside the equivalence proof. Five copies behind the slip clock gate keep such a value until the gate first opens.
+- power-ups in which a register copy differs from its original are outside the equivalence proof. Five copies behind the slip clock gate keep such a value until the gate first opens, and in release 1.3 copies behind the new register gates do the same.
 - the size: 110,728 routed cells against the planned 80,000. `doc/specification.rst` (Size) gives the breakdown and why the engine stays at 64 lanes.
 - the mutant that holds a two-port wrapper's read register enabled survives. It is equivalent at the ports, because the lanes read a wrapper's data only in the cycle after its read (`doc/design_review.rst`).
 - the slip node loses 12% to 21% of codewords with transient slips of one to three columns at 15 to 17 dB (`runs/m02-transient-slips-by-snr.rst`).
