@@ -46,3 +46,7 @@ In the CI clone the routed DEF of release 1.0, that of ECO 1 and that of the
 (``cmp``), so the flow changes of release 1.3 (the clock-tree step, the
 global-route setting, the marker mend, the copies without backups) leave
 releases 1.0 to 1.2 as they were.
+
+``.ci/run`` passed again from a fresh clone of commit 97f2bb9 (documents and
+run records only after 1917b4a) in 874 s (14.6 minutes) with nothing running
+beside it.
