@@ -59,6 +59,7 @@ targets: vt-mix register-fanout clock-tree layer-latency floorplan-targets
 
 include checks/lockstep.mk
 include checks/gates_open.mk
+include checks/gate_pulse.mk
 
 scan-shift:
 	@mkdir -p $(CHECKS_DIR)/scan

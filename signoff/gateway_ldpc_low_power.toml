@@ -35,3 +35,10 @@ reason = "the revision is a new layout of clock-gated RTL inside release 1.1's o
 top = "gateway_ldpc_gates_open_tb"
 files = ["tb/gateway_ldpc_tb.sv", "checks/gates_open_tb.sv"]
 plusargs = ["+test=workload", "+test=reset", "+test=stalls +seed=5 +set=slip"]
+
+# The workload with every gate's pulses checked against its enable and scan_en at
+# the port, which catches a gate held open by its own test enable pin.
+[[extra_bench]]
+top = "gateway_ldpc_gate_pulse_tb"
+files = ["tb/gateway_ldpc_tb.sv", "checks/gate_pulse_tb.sv"]
+plusargs = ["+test=workload"]
