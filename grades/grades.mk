@@ -4,7 +4,10 @@
 	early-1600 ci-flow-1600 signoff-1600 release-1600 layout_picture-1600 capture-timed-1600 \
 	source-low-power route-low-power gds-low-power views-low-power views-check-low-power own-checks-low-power \
 	equiv-low-power early-low-power ci-flow-low-power signoff-low-power release-low-power layout_picture-low-power \
-	capture-timed-low-power
+	capture-timed-low-power source-1600-low-power route-1600-low-power gds-1600-low-power views-1600-low-power \
+	views-check-1600-low-power own-checks-1600-low-power equiv-1600-low-power early-1600-low-power ci-flow-1600-low-power \
+	signoff-1600-low-power release-1600-low-power layout_picture-1600-low-power capture-timed-1600-low-power \
+	lockstep-1600-low-power gates-open-1600-low-power gate-pulse-1600-low-power
 
 ifeq ($(GRADE),)
 G1600_DIR := $(B)/g1600
@@ -130,7 +133,8 @@ ci-flow-low-power: early-low-power
 # The revision from a clean checkout: release 1.1's database first, which the
 # [frozen] table compares, then the revision through routing, GDS, the hand-off
 # views and their check, the whole sign-off, the own checks with the lockstep
-# against release 1.1 and the bench with the gates held open, and equivalence.
+# against release 1.1, the bench with the gates held open and the gate pulse
+# check, and equivalence.
 signoff-low-power:
 	$(MAKE) route eco
 	$(MAKE) route-low-power
@@ -141,7 +145,7 @@ signoff-low-power:
 	tail -n 3 $(LOGS)/signoff_low_power.log; \
 	tail -n 1 $(LOGS)/signoff_low_power.log | grep -q '^SIGNOFF PASS' || { echo "sign-off: not passed, log in $(LOGS)/signoff_low_power.log"; status=1; }; \
 	$(LP_MAKE) own-checks || status=1; \
-	$(MAKE) lockstep-low-power gates-open-low-power || status=1; \
+	$(MAKE) lockstep-low-power gates-open-low-power gate-pulse-low-power || status=1; \
 	$(LP_MAKE) equiv || status=1; \
 	if [ $$status -eq 0 ]; then echo "make signoff-low-power: PASS"; else echo "make signoff-low-power: FAIL"; fi; \
 	exit $$status
@@ -152,4 +156,75 @@ release-low-power:
 capture-timed-low-power:
 	$(LP_MAKE) scan-capture-timed CAPTURE_CORNER=SS
 	$(LP_MAKE) scan-capture-timed CAPTURE_CORNER=FF
+
+# Low-power revision of the 1.6 GHz grade (release 1.4)
+# Release 1.3's RTL copy (release 1.1's patches, then low_power/*.patch) with
+# the grade's period and settings (grades/1600_low_power.mk), in its own copy
+# and build folder.
+LP16_DIR := $(B)/lp1600
+LP16_SOURCE := $(LP16_DIR)/source
+LP16_PATCHES := $(LP_PATCHES)
+LP16_CONFIG := signoff/$(DESIGN)_1600_low_power.toml
+LP16_PERIOD_NS = $(shell python3 scripts/mode_vars.py $(LP16_CONFIG) func | tr ' ' '\n' | sed -n 's/^CLOCK_PERIOD_PS=//p' | awk '{ print $$1 / 1000 }')
+LP16_SIGNOFF_OUT ?= $(B)/signoff_1600_low_power
+LP16_RELEASE_OUT ?= $(B)/signoff_1600_low_power_release
+LP16_BUILD = $(shell mkdir -p $(LP16_DIR) && cd $(LP16_DIR) && pwd -P)
+LP16_MAKE = $(MAKE) --no-print-directory -C $(LP16_SOURCE) GRADE=1600_low_power BUILD_DIR=$(LP16_BUILD)
+
+source-1600-low-power:
+	$(call variant_source,$(LP16_SOURCE),$(LP16_PATCHES),low-power revision of the grade)
+	@python3 scripts/grade_design.py --design $(LP16_SOURCE)/design.json --period-ns $(LP16_PERIOD_NS) \
+		--rtl-root $(LP16_SOURCE) --out $(LP16_DIR)/design.json
+
+route-1600-low-power: source-1600-low-power
+	$(LP16_MAKE) route route_checks
+
+gds-1600-low-power views-1600-low-power views-check-1600-low-power own-checks-1600-low-power equiv-1600-low-power: %-1600-low-power: route-1600-low-power
+	$(LP16_MAKE) $*
+
+# The lockstep against release 1.1 and the bench with the gates held open, as
+# for release 1.3, on this revision's copy and period, with their own folders
+lockstep-1600-low-power gates-open-1600-low-power gate-pulse-1600-low-power: %-1600-low-power:
+	$(MAKE) --no-print-directory $*-low-power LP_DIR=$(LP16_DIR) LP_CONFIG=$(LP16_CONFIG) LP_PATCHES="$(LP16_PATCHES)" \
+		CHECKS_DIR=$(LP16_DIR)/checks
+
+layout_picture-1600-low-power: route-1600-low-power
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LP16_DIR)/final/$(DESIGN).def PICTURE_PNG=doc/figures/layout_1600_low_power.png \
+		openroad -exit flow/layout_picture.tcl > $(LOGS)/layout_picture_1600_low_power.log 2>&1 || { tail -20 $(LOGS)/layout_picture_1600_low_power.log; exit 1; }
+
+early-1600-low-power: route-1600-low-power
+	signoff run $(LP16_CONFIG) --early $(LP16_DIR)/final/$(DESIGN).def
+
+ci-flow-1600-low-power: early-1600-low-power
+	python3 scripts/check_layout.py --floorplan $(LP16_DIR)/floorplan/$(DESIGN).def --placed $(LP16_DIR)/place/$(DESIGN).def \
+		--flow flow --routed $(LP16_DIR)/reports/route_checks.txt --pending signoff/pending --design $(DESIGN)_1600_low_power --shift
+	@$(LP16_MAKE) equiv || { grep -q '^$(DESIGN)_1600_low_power:equiv-rtl[[:space:]]' signoff/pending && \
+		echo "equivalence with the RTL is open, as signoff/pending lists under $(DESIGN)_1600_low_power:equiv-rtl"; }
+
+# The revision from a clean checkout: release 1.1's database first, which the
+# [frozen] table compares, then the revision through routing, GDS, the hand-off
+# views and their check, the whole sign-off, the own checks with the lockstep
+# against release 1.1, the bench with the gates held open and the gate pulse
+# check, and equivalence.
+signoff-1600-low-power:
+	$(MAKE) route eco
+	$(MAKE) route-1600-low-power
+	$(LP16_MAKE) gds views views-check
+	@mkdir -p $(LOGS)
+	@status=0; \
+	signoff run $(LP16_CONFIG) -j $(SIGNOFF_JOBS) --out $(LP16_SIGNOFF_OUT) > $(LOGS)/signoff_1600_low_power.log 2>&1; \
+	tail -n 3 $(LOGS)/signoff_1600_low_power.log; \
+	tail -n 1 $(LOGS)/signoff_1600_low_power.log | grep -q '^SIGNOFF PASS' || { echo "sign-off: not passed, log in $(LOGS)/signoff_1600_low_power.log"; status=1; }; \
+	$(LP16_MAKE) own-checks || status=1; \
+	$(MAKE) lockstep-1600-low-power gates-open-1600-low-power gate-pulse-1600-low-power || status=1; \
+	$(LP16_MAKE) equiv || status=1; \
+	if [ $$status -eq 0 ]; then echo "make signoff-1600-low-power: PASS"; else echo "make signoff-1600-low-power: FAIL"; fi; \
+	exit $$status
+
+release-1600-low-power:
+	signoff run $(LP16_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(LP16_RELEASE_OUT)
+
+capture-timed-1600-low-power:
+	$(LP16_MAKE) scan-capture-timed CAPTURE_CORNER=SS
+	$(LP16_MAKE) scan-capture-timed CAPTURE_CORNER=FF
 endif
