@@ -193,7 +193,8 @@ $(B)/equiv/passed: $(B)/stamps/equiv.inputs
 	@tail -1 $(LOGS)/equiv.log
 	@touch $@
 
-# Endpoints that miss, grouped by path class, at SS, TT and FF: the final
+# Endpoints that miss, grouped by path class, at SS, TT and FF, with the
+# clock group of every register at SS (flow/clock_groups.tcl): the final
 # database on its extracted wires, or CLASSES_DB with the SPEF files of
 # CLASSES_SPEF_DIR (SS.spef, TT.spef, FF.spef), under CLASSES_SDC
 CLASSES_DB ?= $(B)/final/$(DESIGN).odb
@@ -211,7 +212,11 @@ timing-classes:
 			|| { tail -5 $(CLASSES_OUT)/ends_$$corner.log; echo "timing classes: FAIL at $$corner"; exit 1; }; \
 		grep '^ends:' $(CLASSES_OUT)/ends_$$corner.log; \
 	done
-	@python3 scripts/timing_classes.py $(CLASSES_OUT) --breakdown --below $(CLASSES_BELOW) > $(CLASSES_OUT)/classes.txt; \
+	@GROUPS_DB=$(CLASSES_DB) GROUPS_SPEF=$(if $(CLASSES_SPEF_DIR),$(CLASSES_SPEF_DIR)/SS.spef) GROUPS_CORNER=SS \
+		GROUPS_OUT=$(CLASSES_OUT) $(call run_layout,flow/clock_groups.tcl) > $(CLASSES_OUT)/groups.log 2>&1 \
+		|| { tail -5 $(CLASSES_OUT)/groups.log; echo "timing classes: FAIL, no clock groups"; exit 1; }
+	@python3 scripts/timing_classes.py $(CLASSES_OUT) --breakdown --below $(CLASSES_BELOW) \
+		--groups $(CLASSES_OUT)/sinks_ss.tsv > $(CLASSES_OUT)/classes.txt; \
 		status=$$?; cat $(CLASSES_OUT)/classes.txt; exit $$status
 
 $(B)/reports/place_summary.txt: $(B)/stamps/report.inputs

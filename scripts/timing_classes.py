@@ -4,8 +4,10 @@
 Reads the tables that flow/timing_ends.tcl writes for each corner (ends_CORNER_max.tsv,
 ends_CORNER_min.tsv, ports_CORNER.tsv, and with --breakdown late_CORNER.tsv) and prints, for each class, the number of
 endpoints that miss setup and hold at each corner with the worst slack, then the
-worst late path of each class at the first corner with where its time goes.
-Exits 1 if a table is missing or a line can't be read.
+worst late path of each class at the first corner with where its time goes. With --groups
+(the sinks table of flow/clock_groups.tcl), a path into a clock gate's enable and a path
+between registers of different clock groups, one of them behind a gate, are classes of their
+own. Exits 1 if a table is missing or a line can't be read.
 """
 import argparse
 import csv
@@ -63,6 +65,29 @@ def is_port(name):
     return "/" not in name
 
 
+# Clock group of each register instance, "free" or the gate above it
+CLOCK_GROUPS = {}
+
+
+def read_groups(path):
+    for row in read_tsv(path):
+        if row["kind"] == "register":
+            CLOCK_GROUPS[row["pin"].rsplit("/", 1)[0]] = row["gate"]
+
+
+def crossing(end_inst, start_inst):
+    """Class of a path between two clock groups, or None."""
+    end_group = CLOCK_GROUPS.get(end_inst)
+    start_group = CLOCK_GROUPS.get(start_inst)
+    if end_group is None or start_group is None or end_group == start_group:
+        return None
+    if start_group == "free":
+        return "free to gated registers"
+    if end_group == "free":
+        return "gated to free registers"
+    return "between gated groups"
+
+
 def classify(end, start):
     """Class of a path from its endpoint and startpoint pins."""
     if is_port(end):
@@ -83,6 +108,11 @@ def classify(end, start):
     for pattern, label in SRAM_GROUPS:
         if re.search(pattern + r"u_macro$", start_inst):
             return f"SRAM read: {label}"
+    if CLOCK_GROUPS and end.endswith("/ENA") and re.search(r"clock_gate", end_inst):
+        return "clock-gate enables"
+    label = crossing(end_inst, start_inst) if CLOCK_GROUPS else None
+    if label:
+        return label
     for pattern, label in SRAM_GROUPS:
         if re.search(pattern, end_inst):
             return f"SRAM registers: {label}"
@@ -104,7 +134,17 @@ def main():
     parser.add_argument("--corners", default="ss,tt,ff")
     parser.add_argument("--below", type=float, default=0.0, help="slack under which the tables list endpoints, in ps")
     parser.add_argument("--breakdown", action="store_true", help="late_CORNER.tsv gives each late path's breakdown")
+    parser.add_argument("--groups", help="sinks table of flow/clock_groups.tcl, for the classes of gated paths")
     args = parser.parse_args()
+    if args.groups:
+        try:
+            read_groups(args.groups)
+        except (FileNotFoundError, KeyError) as error:
+            print(f"timing classes: FAIL, no clock groups, {error}")
+            return 1
+        if not CLOCK_GROUPS:
+            print(f"timing classes: FAIL, no registers in {args.groups}")
+            return 1
     corners = args.corners.split(",")
 
     counts = {}
@@ -120,7 +160,7 @@ def main():
                         counts[label] = {}
                         order.append(label)
                     count, worst = counts[label].get((corner, side), (0, float("inf")))
-                    counts[label][(corner, side)] = (count + 1, min(worst, slack))
+                    counts[label][(corner, side)] = (count + (slack < 0), min(worst, slack))
                     if corner == corners[0] and side == "max":
                         best = worst_end.get(label)
                         if best is None or slack < best[2]:
@@ -156,11 +196,11 @@ def main():
         cells = [label]
         for side in ("max", "min"):
             for corner in corners:
-                count, worst = counts[label].get((corner, side), (0, 0.0))
-                cells.append(f"{count} / {worst:.1f}" if count else "0")
+                count, worst = counts[label].get((corner, side), (0, None))
+                cells.append("-" if worst is None else f"{count} / {worst:.1f}")
         rows.append(cells)
     widths = [max(len(str(r[i])) for r in rows + [heads]) for i in range(len(heads))]
-    print(f"Endpoints below {args.below:g} ps by class: count / worst slack in ps")
+    print(f"Endpoints below 0 ps by class and the worst slack of those below {args.below:g} ps: count / worst in ps")
     print("  ".join(h.ljust(w) for h, w in zip(heads, widths)))
     for cells in rows:
         print("  ".join(str(c).ljust(w) for c, w in zip(cells, widths)))
