@@ -4,16 +4,23 @@ Gateway-LDPC release notes
 Release 1.3
 -----------
 
-Release 1.3 is the low-power revision of the 1.41 GHz part: the same function, cycle counts, ports, pins, outline, memories and timing targets as release 1.1, with the workload's power at TT at most 225 mW (``signoff/gateway_ldpc_low_power.limits.toml``). Release 1.1 took 258.5 mW, most of it in SRAM clock pins that the kit's views charge at every edge whatever the enables. The revision is a new layout from synthesis, built by ``make signoff-low-power`` in ``build/low_power`` and judged with ``signoff/gateway_ldpc_low_power.toml``, whose ``[frozen]`` table holds its ports, pins, pin order and outline to the routed 1.1 database. Releases 1.0 to 1.2 are unchanged and build byte for byte as before.
+Release 1.3 is the low-power revision of the 1.41 GHz part: the same function, cycle counts, ports, pins, outline, memories and timing targets as release 1.1, with the workload's power at TT at most 225 mW (``signoff/gateway_ldpc_low_power.limits.toml``). Release 1.1 took 258.5 mW, most of it in SRAM clock pins that the kit's views charge at every edge whatever the enables. The revision is a new layout from synthesis, built by ``make signoff-low-power`` in ``build/low_power``, from a copy of the project with release 1.1's patches and the revision's RTL patches (``low_power/``), and judged with ``signoff/gateway_ldpc_low_power.toml``, whose ``[frozen]`` table holds its ports, pins, pin order and outline to the routed 1.1 database. Releases 1.0 to 1.2 are unchanged and build byte for byte as before.
+
+.. image:: figures/layout_low_power.png
+   :alt: Routed low-power revision
+
+The picture shows the revision routed in run 037, which run 038 rebuilt. The macros are in release 1.1's places, and each memory clock gate stands beside its macro's clock pin.
 
 What changed
 ~~~~~~~~~~~~
 
+- Release 1.1's power by part and the plan for the revision are in run 034. The plan of the 43 clock gates was reviewed before its RTL was written, and both findings were fixed (the design review, L1 and L2).
 - 43 clock gates in the RTL, from ``low_power/clock_gates.patch`` on a copy of the frozen ``rtl/``: one on each SRAM port from its registered enable, and gates on the slip unit's word path, the packer's read-out logic, the LLR wrappers' request and read registers and the loader's beat registers, each with ``scan_en`` as its test enable (the specification's section on the low-power revision). The packer and the loader take ``scan_en``.
-- The clock tree puts each memory gate in place of its macro's clock buffer, sized to ICGx5, and keeps the SRAM clock lead measured behind the gates (``flow/cts.tcl``). Releases 1.0 to 1.2 have no such gate, and their clock-tree databases are unchanged.
+- The clock tree puts each memory gate in place of its macro's clock buffer, sized to ICGx5, and keeps the SRAM clock lead measured behind the gates (``flow/cts.tcl``), so that the lead holds (run 036). Releases 1.0 to 1.2 have no such gate, and their clock-tree databases are unchanged.
 - Global route leaves M6 over the SRAMs and the M2 lane south of the rows their tracks in the revision (``FLOW_MACRO_LANES``), which takes the overflow before detailed routing from 8 edges to 3. The cause of the overflow of every earlier run is in run 034.
 - Detailed routing mends router markers at cell pins that outlive its second pass (``flow/route_mend.tcl``, review G3). Layouts that route clean never enter the step.
 - Own checks for the revision: a lockstep of every output in every cycle against release 1.1 in all bench runs (``make lockstep-low-power``), the bench with the gates held open at random (``make gates-open-low-power``), and the scan capture test comparing every macro clock pin with the RTL (``low_power/capture_gates.patch``).
+- ``make route-low-power`` and so on to ``make equiv-low-power``, and ``make capture-timed-low-power``, run the revision's flow and each step after it (``grades/grades.mk``). ``make release-low-power`` runs the release bars on the build of ``make signoff-low-power``.
 - ``make capture-timed-1600`` runs the capture test with routed delays on the 1.6 GHz grade, which passed at SS and FF (run 035).
 
 Views
@@ -26,44 +33,63 @@ Sign-off
 
 The whole sign-off of the revision passed on the working build with ``--record`` (run 037), which gave it its rows in ``runs/signoff.csv``. ``make signoff-low-power`` then ran from a fresh clone of commit 1917b4a with an empty build folder and passed with the same figures (run 038), and ``make release-low-power`` passed with nothing open on the same build (run 039). Release 1.3 is signed off at commit 1917b4a.
 
+Besides the sign-off, ``make signoff-low-power`` passed the views check, the eight own checks, the lockstep against release 1.1, the bench with the gates held open and equivalence (run 038). The capture test with the routed delays passed at SS and FF, and ``make ci`` passed at 1917b4a with the revision's flow beside the other two (run 040). The revision meets its power limit with 23.8 mW in hand, 201.2 mW against 225 mW.
+
 ==============================  ==========================  ==========================
 figure                          release 1.1 (run 022)       release 1.3 (run 039)
 ==============================  ==========================  ==========================
 power at TT, workload           258.5 mW, an estimate       201.2 mW, an estimate
 setup at SS / TT / FF           +53.2 / +135.1 / +178.9 ps  +27.5 / +123.9 / +171.1 ps
 hold at SS / TT / FF            +20.6 / +11.5 / +7.1 ps     +21.7 / +12.4 / +7.1 ps
+shift setup at SS               +498.7 ps                   +1,732.7 ps
+``scan_en`` settling at SS      1.60 ns                     0.41 ns (run 040)
 worst port setup at SS          +51.7 ps (``out_ready``)    +45.5 ps (``out_ready``)
 clock at the registers          18.2 ps skew, 282.0 ps      25.6 ps skew, 308.6 ps
+clock slew at the registers     24.8 ps                     29.3 ps
 static IR drop                  2.20% (15.4 mV)             2.02% (14.1 mV)
+codeword rate                   2,109 cycles                2,109 cycles
+last input to first output      2,113 cycles                2,113 cycles
+cells, synthesized              99,321                      98,665
 cells, routed                   110,728                     110,323
 SLVT share                      10.81%                      8.44%
 cell area                       17,209.5 um2                16,945.1 um2
 wire length                     895,713 um                  898,634 um
 ==============================  ==========================  ==========================
 
+The worst port setup comes from ``make timing-classes`` with sign-off's SPEF, that of run 022 for release 1.1 and that of run 037 for the revision, on the same layout as run 039. Run 038 gives the revision's own checks, line by line, and run 039 compares the two releases in more detail.
+
 Weaknesses and misses
 ~~~~~~~~~~~~~~~~~~~~~
 
 Those of 1.1 and 1.0 below stand for the revision too. Added for it:
 
-- The clock latency at the registers grew from 282.0 ps to 308.6 ps at SS, because the tree balances the free tree against the new register gates. The top balances against the revision's views.
+- The clock latency at the registers grew from 282.0 ps to 308.6 ps at SS, because the tree balances the free tree against the new register gates. The tree still meets the insertion target, 329.8 to 344.8 ps against 355 ps before routing, and the top balances against the revision's views.
+- Register copies behind the new register gates, like the five behind the slip clock gate, can keep a power-up value unlike their original's until the gate first opens, so such power-ups are outside the equivalence proof.
 - Two mutants survive that no test at the ports can catch: ``scan_en`` inverted at one memory gate's test enable, which only keeps that gate open, and a wrapper's read register held enabled, which release 1.1 lists too.
-- The lockstep check starts from unknown register values and so shows no power-up hazard of a gated register.
-- Global route still ends with 3 edges over the adjusted capacity, all with free tracks, which detailed routing clears.
+- The lockstep check starts from unknown register values and so shows no power-up hazard of a gated register. The reset of the syndrome's flags through the read-out gate rests on the design review and the reset-state check.
+- Global route still ends with 3 edges over the adjusted capacity, all with free tracks, which detailed routing clears (run 034). The earlier releases keep their 16 edges.
+- The mend of router markers at cell pins was tried on a trial route of the grade with four markers (run 034). No signed-off layout has entered the step.
 
 Release 1.2
 -----------
 
-Release 1.2 keeps the 1.41 GHz part of release 1.1 unchanged and adds a 1.6 GHz grade of the same engine: the RTL of the freeze (917d1bb), the outline, pins, pin order, macro placement and M7 bands of release 1.1, closed at 625 ps at SS, with port budgets scaled with the period (252, 283 and 313 ps) and every other target unchanged. The grade is a layout of its own, built by ``make signoff-1600`` in ``build/g1600`` and judged with ``signoff/gateway_ldpc_1600.toml``, whose ``[frozen]`` table holds its ports, pins, pin order and outline to the routed 1.1 database.
+Release 1.2 keeps the 1.41 GHz part of release 1.1 unchanged and adds a 1.6 GHz grade of the same engine: the RTL of the freeze (917d1bb), the outline, pins, pin order, macro placement and M7 bands of release 1.1, closed at 625 ps at SS, with port budgets scaled with the period (252, 283 and 313 ps) and every other target unchanged. The grade is a layout of its own, built by ``make signoff-1600`` in ``build/g1600`` and judged with ``signoff/gateway_ldpc_1600.toml``, whose ``[frozen]`` table holds its ports, pins, pin order and outline to the routed 1.1 database. With the grade's settings unset, every stage still gives release 1.0's and ECO 1's databases byte for byte. The DSP can place either part at the same pitch.
+
+.. image:: figures/layout_1600.png
+   :alt: Routed 1.6 GHz grade
+
+The picture shows the grade routed in run 027, with the same macros in the same places as release 1.1.
 
 What changed
 ~~~~~~~~~~~~
 
+- Run 023 sorts release 1.1's timing classes at the grade's period and gives the plan for each.
 - ``constraints/func.sdc`` reads the period and the port budgets as variables, the 1.41 GHz part's numbers by default. The grade's configuration sets them (``[[mode]] vars``) and the flow takes them from there (``scripts/mode_vars.py``).
 - The grade's flow: synthesis at 625 ps and high effort, the ``shift`` mode with ``scan_en`` timed in the repair sessions of the clock tree and global route, a buffer on the ``scan_en`` port, and setup repair that aims 10 ps above zero before detailed routing (``grades/1600.mk``). Each setting is off for the 1.41 GHz part, whose databases are unchanged byte for byte.
 - The grade needs no ECO: its layout gives ``scan_en`` its hold margin, and a change of ``scan_en`` settles in 0.40 ns at SS instead of 1.60 ns.
-- ``make timing-classes`` groups the endpoints below a slack by path class at SS, TT and FF.
+- ``make timing-classes`` groups the endpoints below a slack (``CLASSES_BELOW``, 0 by default) by path class at SS, TT and FF, and gives the slack through each port group. It reads ``CLASSES_DB`` (the final database) with the SPEF files ``SS.spef``, ``TT.spef`` and ``FF.spef`` of ``CLASSES_SPEF_DIR``, or else extracts them, under ``CLASSES_SDC`` (``constraints/func.sdc``), and writes to ``CLASSES_OUT``. In a variant's copy it runs on the variant.
 - ``make ci`` builds the grade beside the 1.41 GHz part, with its early sign-off, layout checks and equivalence.
+- ``make signoff-1600`` builds release 1.1's database first, for the grade's ``[frozen]`` table, then the grade from synthesis through routing in ``build/g1600``, its GDS, views and their check, the whole sign-off in ``build/signoff_1600``, its own checks and equivalence. ``make release-1600`` runs the release bars on that build in ``build/signoff_1600_release``. ``make route-1600``, ``make gds-1600`` and so on to ``make equiv-1600`` run the grade's flow and each step after it (``grades/grades.mk``).
 
 Views
 ~~~~~
@@ -73,7 +99,7 @@ The grade's views are the same files as release 1.1's, shift-mode models include
 Sign-off
 ~~~~~~~~
 
-The whole sign-off of the grade passed on the working build with ``--record`` (run 028), which gave the grade its rows in ``runs/signoff.csv``. ``make signoff-1600`` then ran from a fresh clone of commit bc1fcb8 with an empty build folder and passed (run 032), and ``make release-1600`` passed with nothing open on the same build (run 033), with every figure equal to those of runs 030 and 031 on the same files before they landed. Release 1.2 is signed off at commit bc1fcb8.
+The grade met 625 ps in its first run after the baseline (run 024, +9.7 ps in the flow) and kept it while the flow took over ``scan_en``'s hold from ECO 1 (runs 025 to 027). The whole sign-off of the grade passed on the working build with ``--record`` (run 028), which gave the grade its rows in ``runs/signoff.csv``. ``make signoff-1600`` then ran from a fresh clone of commit bc1fcb8 with an empty build folder and passed, with its views check, eight own checks and equivalence (run 032), and ``make release-1600`` passed with nothing open on the same build (run 033), with every figure equal to those of runs 030 and 031 on the same files before they landed. Release 1.2 is signed off at commit bc1fcb8. ``make ci`` passed with the grade's flow at bc1fcb8 (run 032).
 
 ==============================  ==========================  ==========================
 figure                          1.41 GHz part (run 022)     1.6 GHz grade (run 033)
@@ -81,23 +107,31 @@ figure                          1.41 GHz part (run 022)     1.6 GHz grade (run 0
 period at SS                    709 ps                      625 ps
 setup at SS / TT / FF           +53.2 / +135.1 / +178.9 ps  +23.8 / +104.6 / +144.9 ps
 hold at SS / TT / FF            +20.6 / +11.5 / +7.1 ps     +21.2 / +12.2 / +7.6 ps
+shift setup at SS               +498.7 ps                   +1,787.3 ps
+``scan_en`` settling at SS      1.60 ns                     0.40 ns (run 027)
 worst port setup at SS          +51.7 ps (``out_ready``)    +27.5 ps (``out_ready``)
 clock at the registers          18.2 ps skew, 282.0 ps      16.1 ps skew, 290.4 ps
+clock slew at the registers     24.8 ps                     31.1 ps
 static IR drop                  2.20% (15.4 mV)             2.44% (17.1 mV)
 power at TT, workload           258.5 mW, an estimate       286.0 mW, an estimate
+codeword rate                   2,109 cycles                2,109 cycles
+last input to first output      2,113 cycles                2,113 cycles
+cells, synthesized              99,321                      100,543
 cells, routed                   110,728                     111,120
 SLVT share                      10.81%                      15.84%
 cell area                       17,209.5 um2                17,054.5 um2
 wire length                     895,713 um                  840,901 um
 ==============================  ==========================  ==========================
 
+The worst port setup comes from ``make timing-classes`` with sign-off's SPEF, that of run 022 for the 1.41 GHz part and that of run 028 for the grade, on the same layout as run 033. Run 032 gives the grade's own checks, line by line. Its views check found none of the abstract's 4,677 M7 shapes in the bands, as in run 027 on the same layout.
+
 Weaknesses and misses
 ~~~~~~~~~~~~~~~~~~~~~
 
 Those of 1.1 and 1.0 below stand for both parts. Added for the grade:
 
-- Hold at FF keeps the flow's 6 ps margin and no more: +7.6 ps in sign-off.
-- One grade run ended with four router markers at two flops' pins (``doc/design_review.rst``, G3); the flow had no mend for them beyond its second routing pass in release 1.2, and CI fails on any. Release 1.3 adds one.
+- Hold at FF keeps the flow's 6 ps margin and no more: +7.6 ps in sign-off, with 4,249 endpoints within 15 ps in the flow (run 027).
+- One grade run ended with four router markers at the pins of two slip-node flops (run 026, ``doc/design_review.rst``, G3); the flow had no mend for them beyond its second routing pass in release 1.2, and CI fails on any. Release 1.3 adds one.
 - The timed capture with SDF delays was not run on the grade in release 1.2; it passed at SS and FF later (run 035).
 
 Release 1.1
@@ -111,7 +145,7 @@ What changed
 - Two delay cells (HB4xp67_ASAP7_75t_L) sit between the ``scan_en`` port and its two first loads, the root buffer of its tree and one scan flop. No other cell moved, and only the ``scan_en`` net and the two new nets were routed again (``eco/scan_en_delay.tcl``, run 020).
 - ``constraints/shift.sdc`` no longer holds ``scan_en`` at 1 (``eco/shift_sdc.patch``, applied to a copy). The hand-off ``shift.sdc`` gives ``scan_en`` its numbers like the other inputs.
 - The views add a Liberty model per corner for the ``shift`` mode (``gateway_ldpc_shift_{ss,tt,ff}.lib``), which carries the arcs of ``scan_en``. The ``func`` models are as before.
-- A scan capture test compares every scan flop after capture with the RTL from the same state, through all nine clock gates (``make scan-capture``), and it was also run with the routed delays at SS and FF (``make eco-capture-timed``).
+- A scan capture test compares every scan flop after capture with the RTL from the same state, through all nine clock gates (``make scan-capture``). It was also run with the routed delays at SS and FF, with no timing violation with the test pins at 0 and 1.6 ns (``make eco-capture-timed``, run 020). That target takes one corner a run (``CAPTURE_CORNER``, SS by default), in about 10 minutes.
 - ``make signoff`` and ``make release`` judge release 1.1 with ``signoff/gateway_ldpc_eco.toml``, whose ``[frozen]`` table holds ports, pins, pin order, outline, clock tree, logic and placement to the routed 1.0 DEF. ``make signoff-1.0`` and ``make release-1.0`` still judge 1.0.
 
 Views
@@ -122,7 +156,7 @@ The views of 1.1 are built in ``build/eco/views/`` by ``make eco-views``, with t
 Sign-off
 ~~~~~~~~
 
-``make signoff`` ran once from a fresh clone of commit 94a4574 with an empty build folder (run 021), and ``make release`` then passed with nothing open on the same build (run 022).
+``make signoff`` ran once from a fresh clone of commit 94a4574 with an empty build folder (run 021). It built every stage of 1.0 through routing, ECO 1, the GDS and the views from the ECO's database with their check, ran the whole sign-off in ``build/signoff_eco`` and then the own checks and equivalence on the ECO, in 84.5 minutes. ``make release`` then passed with nothing open on the same build, in ``build/signoff_eco_release`` (run 022). ``signoff/pending`` is empty.
 
 ============================  ======================  =================================
 figure                        release 1.0 (run 019)   release 1.1 (run 022)
@@ -137,6 +171,24 @@ power at TT, workload         258.5 mW, an estimate   258.5 mW, an estimate
 cells                         110,726 routed          110,728 routed
 frozen figures                none                    2 added, 0 moved, 3 nets rerouted
 ============================  ======================  =================================
+
+In run 022 sign-off's bench measured 2,109 cycles a codeword and 2,113 cycles from a codeword's last input beat to its first output beat, and its goals an outline of 263.52 x 131.76 um (34,721 um2) at 62.22% starting utilization, within 34,722 um2.
+
+The build of run 021 has 99,321 synthesized cells, 107,518 placed, 110,726 routed in release 1.0 and 110,728 with the ECO. Its own checks gave these figures:
+
+=================================  ==========================================================================
+own check                          run 021
+=================================  ==========================================================================
+scan shift                         16 chains of 1,669 to 1,670 flops, all shifted
+scan capture                       26,706 of 26,706 flops equal to the RTL, 9 of 9 clock gates open and closed
+Vt mix                             10.81% SLVT
+register fanout                    largest 32 sinks
+clock tree at SS, before routing   16.1 ps skew, insertion 303.0 to 319.2 ps
+layer latency                      39 cycles, in all 11 bench runs
+M7 bands                           33.4% of the tracks open, no wire and no abstract shape in them
+=================================  ==========================================================================
+
+The M7 figures come from the layout check (``scripts/check_layout.py``) and from ``make eco-views-check``.
 
 Weaknesses and misses
 ~~~~~~~~~~~~~~~~~~~~~
@@ -195,6 +247,8 @@ Sign-off
 
 ``make signoff`` ran once from a fresh clone of commit 3d30c1f with an empty build folder. It built every stage, the GDS and the views, passed ``make views-check`` (every model arc within 1.4 ps of the layout), the whole sign-off (SIGNOFF PASS, 29 checks), the seven own checks and equivalence, in 90.5 minutes (run 018). ``make release`` then ran the release bars on the same build and ended in SIGNOFF PASS with nothing open (run 019). ``signoff/pending`` is empty.
 
+The testbench caught 29 of 30 mutants, every mutant of the control logic among them, and covered 100% of lines and branches, with five exclusions whose reasons the sign-off configuration gives (run 019). Release 1.0's RTL, constraints and flow scripts still give the same database, and ``make route`` still builds it.
+
 ==============================  ==========================================
 figure                          run 019
 ==============================  ==========================================
@@ -232,4 +286,4 @@ Weaknesses and misses
 - ``scan_en`` is held constant in both modes, so the shift-to-capture handover is not timed, and ``scan_en`` must change only while the clock is stopped (``doc/design_review.rst``, C4). Release 1.1 removes this limit.
 - The clock tree stage measures the mean register arrival before the SRAM taps, so its log overstates the SRAM lead by 9 to 14 ps (C2).
 - The views have not been read by a top-level flow, and the delay of the scan-enable tree is not reported.
-- The engine has 110,726 routed cells against the planned 80,000 (``doc/specification.rst``, Size).
+- The engine has 110,726 routed cells against the planned 80,000 (``doc/specification.rst``, Size). ``LANES`` is 64. Synthesis gave about 99,000 cells at 64 lanes (98,993 in run 004, 99,321 in run 018). At 32 lanes the lane array and the shifters would give back at most about 17,000 cells, which would still leave about 90,000 placed cells, and every codeword would take twice the cycles. The plan's size was corrected to the measured count, and no function was cut or padded.
