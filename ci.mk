@@ -20,11 +20,12 @@ function-check:
 	signoff run signoff/$(DESIGN)_low_power.toml --only design,bench,coverage,mutants --out $(CI_OUT)/signoff_function_low_power
 
 # The flows of the 1.41 GHz part with ECO 1, of the 1.6 GHz grade and of the
-# low-power revision run side by side, each in its own build folder, and each
-# one's output is printed when it ends.
+# two low-power revisions run side by side, each in its own build folder, and
+# each one's output is printed when it ends.
 ci:
 	$(MAKE) model-check
 	$(MAKE) function-check
-	$(MAKE) lockstep-low-power gates-open-low-power
-	$(MAKE) -j 3 --output-sync=recurse ci-flow ci-flow-1600 ci-flow-low-power
+	$(MAKE) lockstep-low-power gates-open-low-power gate-pulse-low-power
+	$(MAKE) lockstep-1600-low-power gates-open-1600-low-power gate-pulse-1600-low-power
+	$(MAKE) -j 4 --output-sync=recurse ci-flow ci-flow-1600 ci-flow-low-power ci-flow-1600-low-power
 	$(MAKE) own-checks
