@@ -2,7 +2,9 @@
 
 set block [ord::get_db_block]
 # The scan chain adds one more sink to every flop, so 31 functional sinks remain.
-set sink_limit 31
+# A variant may ask for fewer (FLOW_REGISTER_SINKS), because the repairs after
+# the clock tree can rebuild a cone with one more gate on a register's output.
+set sink_limit [expr {[info exists ::env(FLOW_REGISTER_SINKS)] && $::env(FLOW_REGISTER_SINKS) ne "" ? $::env(FLOW_REGISTER_SINKS) : 31}]
 set repeater_pattern {^(BUF|INV|CKINV|HB)}
 set inverter_pattern {^(INV|CKINV)}
 set inverter_master [[ord::get_db] findMaster INVx2_ASAP7_75t_L]

@@ -17,8 +17,10 @@ endif
 GRADE_PERIOD_NS := $(shell echo $(GRADE_SDC_VARS) | tr ' ' '\n' | sed -n 's/^CLOCK_PERIOD_PS=//p' | awk '{ print $$1 / 1000 }')
 
 # Flow settings: the grade's (FLOW_SHIFT_SDC with the scan_en port buffer,
-# SYNTH_EFFORT, FLOW_SETUP_MARGIN_PS) and release 1.3's (FLOW_MACRO_LANES)
-GRADE_FLOW_VARS := FLOW_SHIFT_SDC=constraints/shift.sdc SYNTH_EFFORT=high FLOW_SETUP_MARGIN_PS=10 FLOW_MACRO_LANES=1
+# SYNTH_EFFORT, FLOW_SETUP_MARGIN_PS) and release 1.3's (FLOW_MACRO_LANES).
+# FLOW_REGISTER_SINKS: register copies leave room for one more sink, which a
+# repair after the clock tree gave a lane register in the first layout.
+GRADE_FLOW_VARS := FLOW_SHIFT_SDC=constraints/shift.sdc SYNTH_EFFORT=high FLOW_SETUP_MARGIN_PS=10 FLOW_MACRO_LANES=1 FLOW_REGISTER_SINKS=30
 
 GRADE_SETTINGS := $(GRADE_SDC_VARS) $(GRADE_FLOW_VARS)
 $(foreach setting,$(GRADE_SETTINGS),$(eval export $(setting)))
