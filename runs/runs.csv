@@ -42,3 +42,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 042-low-power-1600-hold-margin-trial,3fa131a with a trial change,route,17.8,0.0,5.9,not kept,0,17010.0,110788
 043-low-power-1600-first-signoff,b76451e,signoff,22.9,0.0,5.4,3,0,17010.8,110816
 044-low-power-1600-signoff-record,4a1d939,signoff,32.3,0.0,6.7,4,0,17172.2,112664
+045-make-signoff-1600-low-power,6b17177,signoff,32.3,0.0,6.7,4,0,17172.2,112664
