@@ -48,7 +48,8 @@ setup +32.3 ps and hold +6.7 ps, 99,990 synthesized and 112,664 routed cells,
 17,172.2 um2 and 902,681 um of wire; the record check compared them with the
 rows of run 044. The rtl check passed with the ten register groups of
 ``[[retimed]]``, 19 of 83,693 compare points resting on its random runs. The
-mutant check drew the same 30 mutants as release 1.3's and caught 29. Mutant
+mutant check drew the same mutants as run 038 did for release 1.3 and caught 29
+of the 30 over all modules. Mutant
 21, ``scan_en`` inverted at the test enable of ``g_delay_line[3]``'s write
 gate, which survived in run 037, was caught by the gate pulse bench in the
 workload, and mutant 9 by the bench with the gates held open. Survivor 22 is
