@@ -3,7 +3,7 @@ Gateway-LDPC integration notes
 
 Gateway-LDPC is one LDPC decoder engine of the 100G coherent access DSP, delivered as a flat hard macro in ASAP7 that runs at 1.41 GHz, or at 1.6 GHz in its second grade. The DSP places 96 copies in its engine array after the demapper. Each copy takes channel LLRs on its west edge, returns decoded bits on its east edge and has its test pins on the south edge. These notes are for the owner of the DSP's top level. The behaviour at the ports is specified in ``doc/interface.rst``, and the design, floorplan and clocking in ``doc/specification.rst``.
 
-This is release 1.3. Its 1.41 GHz part is release 1.1, unchanged, and the 1.6 GHz grade of release 1.2 and the low-power revision of release 1.3 have sections of their own below. Release 1.1 is the routed database of release 1.0 with one ECO, which times ``scan_en`` through the handover between shift and capture (``eco/README.rst``). The layout figures below come from run 021, in which ``make signoff`` built commit 94a4574 from a fresh clone, and the sign-off figures from run 022, the release run on that same build. The RTL is frozen at commit 917d1bb and is the same in every release and in both grades.
+This is release 1.4. Its 1.41 GHz part is release 1.1, unchanged, and the 1.6 GHz grade of release 1.2, the low-power revision of release 1.3 and the low-power revision of the grade of release 1.4 have sections of their own below. Release 1.1 is the routed database of release 1.0 with one ECO, which times ``scan_en`` through the handover between shift and capture (``eco/README.rst``). The layout figures below come from run 021, in which ``make signoff`` built commit 94a4574 from a fresh clone, and the sign-off figures from run 022, the release run on that same build. The RTL is frozen at commit 917d1bb and is the same in every release and in both grades.
 
 The 1.6 GHz grade
 -----------------
@@ -76,6 +76,46 @@ all                                        201.2 mW    19.3 W      258.5 mW     
 =========================================  ==========  ==========  =======================  ====================================================
 
 The SRAM gates take 34.1 mW of the 57.3 mW saved, the register gates 13.8 mW, and the clock tree behind them and the logic that follows the gated registers the rest. The parts come from ``scripts/power_parts.py`` on sign-off's power folder (runs 034 and 037). The revision's SDC files move by 80.0 ps and 126.1 ps earlier at TT and FF, and ``make views-check-low-power`` holds them and its models to its layout.
+
+The low-power revision of the grade
+-----------------------------------
+
+Release 1.4 adds the low-power revision of the 1.6 GHz grade: release 1.3's clock-gated RTL closed at the grade's 625 ps, with the grade's port budgets and the same function, cycle counts, ports, pins, pin order, outline, macro placement and M7 bands, so that the workload takes 225.9 mW at TT in place of the grade's 286.0 mW. It is a layout of its own, built by ``make signoff-1600-low-power`` in ``build/lp1600``, and its views are written by the same steps into ``build/lp1600/views/`` with the same file names. It takes the place of the grade at the same pitch. Its figures come from run 044 on commit 4a1d939's layout, which the fresh clone of run 045 rebuilt byte for byte.
+
+To use the revision in place of the grade, the top changes:
+
+- its balance against the revision's clock latency, 277.1 ps at SS against 289.0 ps for the grade, in the views
+- the views: the revision's netlist, Liberty, SPEF, SDC and GDS replace the grade's; its abstract has the same outline, pins and M7 bands
+- its power budget, about 0.79 times the grade's
+
+Nothing else changes: the port budgets, the behaviour at the ports and every cycle count are the grade's, and so are the ``shift`` mode and the scan rules. ``scan_en`` settles within 0.55 ns at SS in place of the grade's 0.40 ns (run 047).
+
+==========================================  ==========================  ==========================
+figure                                      release 1.2 (run 033)       release 1.4 (run 044)
+==========================================  ==========================  ==========================
+setup slack at SS / TT / FF                 +23.8 / +104.6 / +144.9 ps  +32.3 / +108.4 / +146.2 ps
+hold slack at SS / TT / FF, both modes      +21.2 / +12.2 / +7.6 ps     +6.9 / +7.3 / +6.7 ps
+mean clock arrival at SS / TT / FF, views   289.0 / 214.9 / 172.7 ps    277.1 / 204.2 / 163.1 ps
+clock skew at the registers, sign-off       16.1 ps                     20.5 ps
+power at TT with the workload, an estimate  286.0 mW                    225.9 mW
+the same for 96 engines                     27.5 W                      21.7 W
+static IR drop, engine's own                2.44% (17.1 mV)             2.25% (15.7 mV)
+==========================================  ==========================  ==========================
+
+The revision's power by part, one engine and 96, on the same basis as below:
+
+=========================================  ==========  ==========  =======================  ====================================================
+part                                       one engine  96 engines  release 1.2, one engine  basis
+=========================================  ==========  ==========  =======================  ====================================================
+SRAM macros, their Liberty                 120.3 mW    11.55 W     159.0 mW                 the kit's typical-only SRAM views, so an estimate
+SRAM macros, the specification's addition  30.5 mW     2.93 W      30.5 mW                  1.5 mW per two-port and 2.5 mW per single-port macro
+registers                                  45.6 mW     4.38 W      60.4 mW                  the kit's Liberty at TT with the workload's activity
+clock tree, gates included                 17.4 mW     1.67 W      20.2 mW                  the same
+other logic                                12.2 mW     1.17 W      15.8 mW                  the same
+all                                        225.9 mW    21.7 W      286.0 mW                 sign-off's ``power_mw``
+=========================================  ==========  ==========  =======================  ====================================================
+
+The grade's parts come from ``scripts/power_parts.py`` on a power check of the grade's routed database, byte for byte that of run 032 (run 046), and the revision's from run 044. The SRAM gates take 38.8 mW of the 60.1 mW saved, the register gates 14.9 mW, and the clock tree and the logic behind the gated registers the rest. The revision's SDC files move by 72.9 ps and 114.0 ps earlier at TT and FF, and ``make views-check-1600-low-power`` holds them and its models to its layout.
 
 Hand-off
 --------

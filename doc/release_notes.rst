@@ -1,6 +1,74 @@
 Gateway-LDPC release notes
 ==========================
 
+Release 1.4
+-----------
+
+Release 1.4 is the low-power revision of the 1.6 GHz grade: release 1.3's clock-gated RTL closed at the grade's 625 ps, with the grade's port budgets and every other target of the grade, and the workload's power at TT at most 235 mW (``signoff/gateway_ldpc_1600_low_power.limits.toml``), against the grade's 286.0 mW. It is a new layout from synthesis, built by ``make signoff-1600-low-power`` in ``build/lp1600`` from a copy of the project with release 1.1's patches and release 1.3's RTL patches, with the settings of ``grades/1600_low_power.mk``, and judged with ``signoff/gateway_ldpc_1600_low_power.toml``, whose ``[frozen]`` table holds its ports, pins, pin order and outline to the routed 1.1 database. Releases 1.0 to 1.3 are unchanged.
+
+.. image:: figures/layout_1600_low_power.png
+   :alt: Routed low-power revision of the grade
+
+The picture shows the revision routed in run 044, with the macros in release 1.1's places and each memory clock gate beside its macro's clock pin.
+
+What changed
+~~~~~~~~~~~~
+
+- Release 1.3's RTL copy was first built with the grade's settings and measured by path class, clock group and part (run 041). It met 625 ps and 235 mW as it stood. The clock's added insertion comes from the slip node's two large gated subtrees, which the tree builder hung three buffers below the root. The worst setup class is logic inside one gated group, so the plan changed nothing for setup.
+- The register copies of placement leave room for one more sink (``FLOW_REGISTER_SINKS=30``), because a repair after the clock tree gave one register of the first layout a 33rd sink (run 043). With the new placement the builder hangs the slip gate one buffer below the root, and the mean clock arrival at the registers falls to 277.7 ps (run 044).
+- A hold aim of 8 ps before detailed routing was tried and not kept, since it gained 0.2 ps after routing (run 042).
+- The gate pulse check: a bench that checks every gated clock pulse against its gate's enable and ``scan_en`` at the port, and that every one of the 52 gates opens and closes in the workload (``checks/gate_pulse_tb.sv``, ``make gate-pulse-low-power`` and ``make gate-pulse-1600-low-power``). It is an extra bench of both low-power revisions' sign-off configurations, and in run 043 the mutant check of release 1.4 no longer left the survivor that inverts ``scan_en`` at a memory gate's test enable.
+- ``make timing-classes`` gives each register's clock group (``flow/clock_groups.tcl``) and counts paths into the gates' enables and paths between gated and free registers as classes of their own.
+- The rtl check of sign-off lists ten register groups of the revision under ``[[retimed]]``, which synthesis at the grade's effort leaves unpaired (run 044).
+- ``make route-1600-low-power`` and so on to ``make signoff-1600-low-power`` and ``make release-1600-low-power`` build and judge the revision (``grades/grades.mk``), and CI runs its flow beside the other three.
+- The README is short, and the release history lives here.
+
+Views
+~~~~~
+
+The revision's views are the same files as the grade's, shift-mode models included, in ``build/lp1600/views/``, written by ``make signoff-1600-low-power`` or ``make views-1600-low-power`` from the revision's routed database and checked by ``make views-check-1600-low-power``.
+
+Sign-off
+~~~~~~~~
+
+The whole sign-off of the revision ran on the working build with ``--record`` (run 044), which gave it its rows in ``runs/signoff.csv``. ``make signoff-1600-low-power`` then ran from a fresh clone of commit 6b17177 with an empty build folder and passed with the same figures (run 045), and ``make release-1600-low-power`` passed with nothing open on the same build (run 046). Release 1.4 is signed off at commit 6b17177.
+
+Besides the sign-off, ``make signoff-1600-low-power`` passed the views check, the eight own checks, the lockstep against release 1.1, the bench with the gates held open, the gate pulse check and equivalence (run 045). The capture test with the routed delays passed at SS and FF, and ``make ci`` passed at 6b17177 with the revision's flow beside the other three, with the routed DEFs of releases 1.0 to 1.3 byte for byte as before (run 047). The revision meets its power limit with 9.1 mW in hand, 225.9 mW against 235 mW.
+
+==============================  ==========================  ==========================
+figure                          release 1.2 (run 033)       release 1.4 (run 045)
+==============================  ==========================  ==========================
+power at TT, workload           286.0 mW, an estimate       225.9 mW, an estimate
+setup at SS / TT / FF           +23.8 / +104.6 / +144.9 ps  +32.3 / +108.4 / +146.2 ps
+hold at SS / TT / FF            +21.2 / +12.2 / +7.6 ps     +6.9 / +7.3 / +6.7 ps
+shift setup at SS               +1,787.3 ps                 +1,682.4 ps
+``scan_en`` settling at SS      0.40 ns                     0.55 ns (run 047)
+worst port setup at SS          +27.5 ps (``out_ready``)    +37.5 ps (``out_ready``)
+clock at the registers          16.1 ps skew, 290.4 ps      20.5 ps skew, 277.7 ps
+clock slew at the registers     31.1 ps                     24.5 ps
+static IR drop                  2.44% (17.1 mV)             2.25% (15.7 mV)
+codeword rate                   2,109 cycles                2,109 cycles
+last input to first output      2,113 cycles                2,113 cycles
+cells, synthesized              100,543                     99,990
+cells, routed                   111,120                     112,664
+SLVT share                      15.84%                      16.91%
+cell area                       17,054.5 um2                17,172.2 um2
+wire length                     840,901 um                  902,681 um
+==============================  ==========================  ==========================
+
+The worst port setup comes from ``make timing-classes`` with sign-off's SPEF, that of run 028 for the grade and that of run 044 for the revision, on the same layouts. Run 046 compares the grade and both low-power revisions figure by figure, power by part included.
+
+Weaknesses and misses
+~~~~~~~~~~~~~~~~~~~~~
+
+Those of 1.3, 1.2, 1.1 and 1.0 below stand for the revision too, but for the clock latency, which is below the grade's. Added for it:
+
+- The rtl check of sign-off pairs ten register groups, left by synthesis at the grade's effort, only over its random runs (``[[retimed]]``, run 044). The project's equivalence proof covers them.
+- Hold at SS is +6.9 ps, against +21.2 ps in the grade: the new placement's tree leaves less skew in hand on the scan hops. Every corner keeps at least 6.7 ps.
+- Global route ends with 4 edges over the adjusted capacity, all with free tracks, which detailed routing clears.
+- The clock tree of the revision rests on where the tree builder hangs the slip node's two large gates. In the first layout they hung three buffers below the root and the registers' mean arrival was 307.1 ps (run 041); in the released layout 277.7 ps. A change of placement can move it back, and it stays within the insertion target either way.
+- The gate pulse check binds to the kit's gate cell and runs on the RTL, whose 52 gates are all ICGx2. On a final netlist, where the flow resizes gates, it would count fewer, and its end-of-run failures follow the testbench's ``BENCH PASS`` line, where Verilator's exit code does not show them.
+
 Release 1.3
 -----------
 
@@ -65,7 +133,7 @@ Those of 1.1 and 1.0 below stand for the revision too. Added for it:
 
 - The clock latency at the registers grew from 282.0 ps to 308.6 ps at SS, because the tree balances the free tree against the new register gates. The tree still meets the insertion target, 329.8 to 344.8 ps against 355 ps before routing, and the top balances against the revision's views.
 - Register copies behind the new register gates, like the five behind the slip clock gate, can keep a power-up value unlike their original's until the gate first opens, so such power-ups are outside the equivalence proof.
-- Two mutants survive that no test at the ports can catch: ``scan_en`` inverted at one memory gate's test enable, which only keeps that gate open, and a wrapper's read register held enabled, which release 1.1 lists too.
+- Two mutants survive that no test at the ports can catch: ``scan_en`` inverted at one memory gate's test enable, which only keeps that gate open, and a wrapper's read register held enabled, which release 1.1 lists too. Since release 1.4 the gate pulse check, an extra bench of release 1.3's configuration too, catches the first (run 047), but the release bars count the design's own bench alone.
 - The lockstep check starts from unknown register values and so shows no power-up hazard of a gated register. The reset of the syndrome's flags through the read-out gate rests on the design review and the reset-state check.
 - Global route still ends with 3 edges over the adjusted capacity, all with free tracks, which detailed routing clears (run 034). The earlier releases keep their 16 edges.
 - The mend of router markers at cell pins was tried on a trial route of the grade with four markers (run 034). No signed-off layout has entered the step.

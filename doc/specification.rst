@@ -685,3 +685,23 @@ Results
 In run 038 the workload takes 201.2 mW at TT against 258.5 mW for release 1.1. The SRAM macros' Liberty power falls from 140.3 mW to 106.2 mW, most of it at the LLR banks, the slip beliefs and the edge signs, whose ports idle most. The registers fall from 53.5 mW to 39.7 mW, the clock tree from 19.8 mW to 14.2 mW and the rest of the logic from 14.4 mW to 10.6 mW, because the gated registers no longer toggle what follows them. Each gate's enable was high in the workload as often as the table above gives, read from the same run's activity.
 
 The new register gates put about 7,000 flops behind gates, and the tree builder balances the free tree against them, so the insertion delay at SS before routing is 329.8 to 344.8 ps (limit 355 ps), with a skew of 14.9 ps, against 303.0 to 319.2 ps in release 1.1 (run 038). The mean clock arrival at the registers of the routed layout is 307.7 ps at SS, 24.9 ps more than release 1.1's, and the top balances against it as the views give it. Before routing, the memory clock pins lead the mean register arrival by 39 to 82 ps at FF.
+
+Low-power revision of the grade
+-------------------------------
+
+Release 1.4 is the 1.6 GHz grade with release 1.3's clock gates. Its target is at most 235 mW at TT with the workload's activity at 625 ps, against 286.0 mW for the grade (run 033), so that 96 engines take at most 22.6 W instead of 27.5 W (``signoff/gateway_ldpc_1600_low_power.limits.toml``). Every other target is the grade's. Its sign-off configuration is ``signoff/gateway_ldpc_1600_low_power.toml``.
+
+What the revision keeps:
+
+- release 1.3's RTL, the copy with release 1.1's patches and ``low_power/*.patch``, with no further patch: the 52 gates, their enables and ``scan_en`` at every test enable, and so every output in every cycle and every cycle count (2,109 cycles a codeword, 2,113 from the last input beat to the first output beat, 39 cycles of layer latency)
+- the ports, pins, pin order and outline, held by the revision's ``[frozen]`` table to the routed 1.1 database, and the memories, macro placement, M7 bands and power grid
+- the grade's period and port budgets (625 ps, 252, 283 and 313 ps outside in ``func``, 0 to 1.6 ns in ``shift`` at 4.0 ns), uncertainty and derates, the flow's 6 ps hold margin, the clock-tree targets, the SRAM clock lead and every other target of the grade
+
+What the revision changes:
+
+- the implementation, anew from synthesis in ``build/lp1600``, with the grade's settings (synthesis at 625 ps and high effort, a setup aim of 10 ps before detailed routing, the ``shift`` mode in the repair sessions and the buffer on the ``scan_en`` port) and release 1.3's (the memory gates in place of the SRAM clock buffers with the SRAM clock lead kept, and the global-route margins that leave M6 and the lane south of the rows their tracks), all set in ``grades/1600_low_power.mk``
+- the register copies of placement, which leave room for one more sink on every register (at most 30 functional sinks and the scan chain), because the repairs after the clock tree can rebuild a cone with one more gate on a register's output (run 043)
+
+The tree builder balances every branch against the slip node's, whose two gates drive 6,356 and 4,032 registers over the whole width of the die with three or four levels of buffers each. Where the builder hangs those two gates three buffers below the root, as in the first layout, the free tree is padded to 8 levels and the registers' mean arrival is about 17 ps later than in the grade (run 041). In the released layout it hangs the slip gate one buffer below the root, and the mean arrival at the registers is 277.7 ps at SS, below the grade's 290.4 ps, with 20.5 ps of skew (run 044). The worst setup path is logic inside one gated group, so the gates cost the grade's margin nothing there.
+
+In run 044 the workload takes 225.9 mW at TT: 120.3 mW in the SRAM macros' Liberty, 45.6 mW in the registers, 17.4 mW in the clock tree and its gates, 12.2 mW in the rest of the logic and the specification's 30.5 mW for the macros, against 159.0, 60.4, 20.2, 15.8 and 30.5 mW (286.0 mW) in the grade. Each gate's enable duty is that of release 1.3, because the workload takes the same cycles.

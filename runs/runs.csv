@@ -43,3 +43,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 043-low-power-1600-first-signoff,b76451e,signoff,22.9,0.0,5.4,3,0,17010.8,110816
 044-low-power-1600-signoff-record,4a1d939,signoff,32.3,0.0,6.7,4,0,17172.2,112664
 045-make-signoff-1600-low-power,6b17177,signoff,32.3,0.0,6.7,4,0,17172.2,112664
+046-release-1-4,6b17177,release,32.3,0.0,6.7,4,0,17172.2,112664
+047-low-power-1600-ci-and-rebuilds,6b17177,ci,21.7,0.0,6.2,4,0,17172.2,112664
