@@ -73,3 +73,23 @@ release 1.1's. It takes 373 more clock buffers to do so, which with the copies
 and their hold cells costs 2.7 mW. The own checks passed, 8 of 8 (clock tree
 297.9 to 313.6 ps of insertion, 15.7 ps of skew before routing), and so did the
 lockstep, the gates-open bench and the gate pulse check.
+
+Timing classes of this layout
+-----------------------------
+
+``make timing-classes`` with this run's SPEF (``CLASSES_BELOW=40``), count
+below 0 / worst slack in ps of the closest classes::
+
+    class                    setup ss   hold ss    hold tt    hold ff
+    lane groups              0 / 28.6   0 / 6.9    0 / 7.3    0 / 7.0
+    slip marginalizers       0 / 32.3   0 / 28.7   0 / 16.6   0 / 9.2
+    slip evidence sums       0 / 33.9   0 / 25.7   0 / 15.0   0 / 8.8
+    port: out_ready          0 / 37.5   -          0 / 34.7   0 / 27.3
+    slip belief array        -          0 / 21.2   0 / 11.5   0 / 6.7
+    clock-gate enables       -          -          -          -
+
+No endpoint misses at any corner, and no path into a gate's enable comes
+within 40 ps. The layout tool's timer reads the lane groups 3.7 ps lower than
+sign-off's worst slack of +32.3 ps, on a path from the read shifter into a
+lane (346.6 ps of logic, 32.3 ps of skew against it). The worst port slack is
++37.5 ps on ``out_ready`` at SS.
