@@ -30,7 +30,7 @@ RTL_SOURCES = $(shell sed -e 's,//.*,,' -e 's,\#.*,,' $(FILE_LIST) 2>/dev/null |
 RTL_HEADERS = $(wildcard $(dir $(FILE_LIST))*.vh $(dir $(FILE_LIST))*.svh)
 
 .DELETE_ON_ERROR:
-.PHONY: signoff release signoff-1.0 release-1.0 timing-classes all synth floorplan scan power place report check early picture cts global_route route route_checks gds views views-check equiv layout_picture ci-flow clean FORCE
+.PHONY: signoff release signoff-1.0 release-1.0 timing-classes congestion-map utilization all synth floorplan scan power place report check early picture cts global_route route route_checks gds views views-check equiv layout_picture ci-flow clean FORCE
 all: report check
 
 # Content stamps
@@ -196,9 +196,11 @@ $(B)/equiv/passed: $(B)/stamps/equiv.inputs
 # Endpoints that miss, grouped by path class, at SS, TT and FF, with the
 # clock group of every register at SS (flow/clock_groups.tcl): the final
 # database on its extracted wires, or CLASSES_DB with the SPEF files of
-# CLASSES_SPEF_DIR (SS.spef, TT.spef, FF.spef), under CLASSES_SDC
+# CLASSES_SPEF_DIR (SS.spef, TT.spef, FF.spef), under CLASSES_SDC. With
+# CLASSES_ESTIMATE=global_route, the global-routed database on its estimates.
 CLASSES_DB ?= $(B)/final/$(DESIGN).odb
 CLASSES_SPEF_DIR ?=
+CLASSES_ESTIMATE ?=
 CLASSES_SDC ?= constraints/func.sdc
 CLASSES_OUT ?= $(B)/reports/classes
 CLASSES_BELOW ?= 0
@@ -206,18 +208,34 @@ timing-classes:
 	@rm -rf $(CLASSES_OUT)
 	@mkdir -p $(CLASSES_OUT)
 	@for corner in SS TT FF; do \
-		ENDS_DB=$(CLASSES_DB) ENDS_SPEF=$(if $(CLASSES_SPEF_DIR),$(CLASSES_SPEF_DIR)/$$corner.spef) ENDS_CORNER=$$corner \
+		ENDS_DB=$(CLASSES_DB) ENDS_SPEF=$(or $(CLASSES_ESTIMATE),$(if $(CLASSES_SPEF_DIR),$(CLASSES_SPEF_DIR)/$$corner.spef)) ENDS_CORNER=$$corner \
 			ENDS_SDC=$(CLASSES_SDC) ENDS_OUT=$(CLASSES_OUT) ENDS_BELOW=$(CLASSES_BELOW) ENDS_BREAKDOWN=$(PATH_BREAKDOWN) \
 			$(call run_layout,flow/timing_ends.tcl) > $(CLASSES_OUT)/ends_$$corner.log 2>&1 \
 			|| { tail -5 $(CLASSES_OUT)/ends_$$corner.log; echo "timing classes: FAIL at $$corner"; exit 1; }; \
 		grep '^ends:' $(CLASSES_OUT)/ends_$$corner.log; \
 	done
-	@GROUPS_DB=$(CLASSES_DB) GROUPS_SPEF=$(if $(CLASSES_SPEF_DIR),$(CLASSES_SPEF_DIR)/SS.spef) GROUPS_CORNER=SS \
+	@GROUPS_DB=$(CLASSES_DB) GROUPS_SPEF=$(or $(CLASSES_ESTIMATE),$(if $(CLASSES_SPEF_DIR),$(CLASSES_SPEF_DIR)/SS.spef)) GROUPS_CORNER=SS \
 		GROUPS_OUT=$(CLASSES_OUT) $(call run_layout,flow/clock_groups.tcl) > $(CLASSES_OUT)/groups.log 2>&1 \
 		|| { tail -5 $(CLASSES_OUT)/groups.log; echo "timing classes: FAIL, no clock groups"; exit 1; }
 	@python3 scripts/timing_classes.py $(CLASSES_OUT) --breakdown --below $(CLASSES_BELOW) \
 		--groups $(CLASSES_OUT)/sinks_ss.tsv > $(CLASSES_OUT)/classes.txt; \
 		status=$$?; cat $(CLASSES_OUT)/classes.txt; exit $$status
+
+# Congestion map of the global route: the router's segments in the
+# global-routed database against each layer's tracks, by region of the
+# floorplan, with a picture
+CONGESTION_PNG ?= $(B)/reports/congestion.png
+congestion-map: $(B)/global_route/$(DESIGN).odb
+	@mkdir -p $(B)/reports $(LOGS)
+	@SEGMENTS_DB=$< SEGMENTS_OUT=$(B)/reports/global_route_segments.txt $(call run_layout,flow/route_segments.tcl) \
+		> $(LOGS)/route_segments.log 2>&1 || { tail -5 $(LOGS)/route_segments.log; echo "congestion map: FAIL, no segments"; exit 1; }
+	python3 scripts/congestion_map.py --segments $(B)/reports/global_route_segments.txt \
+		--floorplan $(B)/floorplan/$(DESIGN).def --png $(CONGESTION_PNG)
+
+# Utilization of the core at the floorplan, after placement and after routing
+utilization: $(B)/final/$(DESIGN).def
+	python3 scripts/utilization.py floorplan=$(B)/floorplan/$(DESIGN).def place=$(B)/place/$(DESIGN).def \
+		final=$(B)/final/$(DESIGN).def
 
 $(B)/reports/place_summary.txt: $(B)/stamps/report.inputs
 	@mkdir -p $(B)/reports

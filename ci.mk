@@ -1,4 +1,4 @@
-# Landing checks of the model, the function and the three flows
+# Landing checks of the model, the function and the flows
 
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 CI_OUT = $(BUILD_DIR)/ci
@@ -19,13 +19,14 @@ function-check:
 	$(MAKE) source-low-power
 	signoff run signoff/$(DESIGN)_low_power.toml --only design,bench,coverage,mutants --out $(CI_OUT)/signoff_function_low_power
 
-# The flows of the 1.41 GHz part with ECO 1, of the 1.6 GHz grade and of the
-# two low-power revisions run side by side, each in its own build folder, and
-# each one's output is printed when it ends.
+# The flows of the 1.41 GHz part with ECO 1, of the 1.6 GHz grade, of the two
+# low-power revisions and of the compact derivative run side by side, each in
+# its own build folder, and each one's output is printed when it ends. The
+# derivative's RTL copy is release 1.3's, which the lines above check.
 ci:
 	$(MAKE) model-check
 	$(MAKE) function-check
 	$(MAKE) lockstep-low-power gates-open-low-power gate-pulse-low-power
 	$(MAKE) lockstep-1600-low-power gates-open-1600-low-power gate-pulse-1600-low-power
-	$(MAKE) -j 4 --output-sync=recurse ci-flow ci-flow-1600 ci-flow-low-power ci-flow-1600-low-power
+	$(MAKE) -j 5 --output-sync=recurse ci-flow ci-flow-1600 ci-flow-low-power ci-flow-1600-low-power ci-flow-compact
 	$(MAKE) own-checks

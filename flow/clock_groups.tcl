@@ -12,7 +12,9 @@ foreach file [corner_libraries $corner] {
 }
 read_db $::env(GROUPS_DB)
 set_wire_values
-if {[info exists ::env(GROUPS_SPEF)] && $::env(GROUPS_SPEF) ne ""} {
+if {[info exists ::env(GROUPS_SPEF)] && $::env(GROUPS_SPEF) eq "global_route"} {
+    estimate_parasitics -global_routing
+} elseif {[info exists ::env(GROUPS_SPEF)] && $::env(GROUPS_SPEF) ne ""} {
     read_spef $::env(GROUPS_SPEF)
 } else {
     estimate_parasitics -placement

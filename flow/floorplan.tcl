@@ -12,9 +12,11 @@ read_sdc constraints/func.sdc
 set block [ord::get_db_block]
 
 # Outline
-# The core is sized for 62% utilization of the synthesized cells and macros,
-# in a 2:1 die with its long edges north and south.
-set target_utilization 0.62
+# The core is sized for a utilization of the synthesized cells and macros, 62%
+# unless FLOW_CORE_UTILIZATION gives another (the compact derivative's 70%), in
+# a 2:1 die with its long edges north and south.
+set target_utilization [expr {[info exists ::env(FLOW_CORE_UTILIZATION)] && $::env(FLOW_CORE_UTILIZATION) ne "" ?
+    $::env(FLOW_CORE_UTILIZATION) : 0.62}]
 set margin 1.08
 set cell_area 0.0
 set macro_area 0.0

@@ -16,7 +16,13 @@ read_db $::env(ENDS_DB)
 # Parasitics first: the port budgets count from the mean register arrival,
 # which the constraints resolve as they are read, as sign-off reads them.
 set_wire_values
-if {$::env(ENDS_SPEF) eq ""} {
+# ENDS_SPEF global_route or placement: a database before detailed routing, on
+# the estimates of that stage
+if {$::env(ENDS_SPEF) eq "global_route"} {
+    estimate_parasitics -global_routing
+} elseif {$::env(ENDS_SPEF) eq "placement"} {
+    estimate_parasitics -placement
+} elseif {$::env(ENDS_SPEF) eq ""} {
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $out/extracted_$suffix.spef
     read_spef $out/extracted_$suffix.spef

@@ -7,7 +7,10 @@
 	capture-timed-low-power source-1600-low-power route-1600-low-power gds-1600-low-power views-1600-low-power \
 	views-check-1600-low-power own-checks-1600-low-power equiv-1600-low-power early-1600-low-power ci-flow-1600-low-power \
 	signoff-1600-low-power release-1600-low-power layout_picture-1600-low-power capture-timed-1600-low-power \
-	lockstep-1600-low-power gates-open-1600-low-power gate-pulse-1600-low-power
+	lockstep-1600-low-power gates-open-1600-low-power gate-pulse-1600-low-power \
+	source-compact place-compact global-route-compact route-compact gds-compact views-compact views-check-compact \
+	own-checks-compact equiv-compact early-compact ci-flow-compact signoff-compact release-compact layout_picture-compact \
+	capture-timed-compact lockstep-compact gates-open-compact gate-pulse-compact
 
 ifeq ($(GRADE),)
 G1600_DIR := $(B)/g1600
@@ -227,4 +230,83 @@ release-1600-low-power:
 capture-timed-1600-low-power:
 	$(LP16_MAKE) scan-capture-timed CAPTURE_CORNER=SS
 	$(LP16_MAKE) scan-capture-timed CAPTURE_CORNER=FF
+
+# Compact derivative of the low-power 1.41 GHz part (release 1.5)
+# Release 1.3's RTL copy (release 1.1's patches, then low_power/*.patch) with
+# release 1.3's period and settings in a 2:1 outline sized for 70% utilization
+# (grades/low_power_compact.mk), in its own copy and build folder.
+LPC_DIR := $(B)/compact
+LPC_SOURCE := $(LPC_DIR)/source
+LPC_PATCHES := $(LP_PATCHES)
+LPC_CONFIG := signoff/$(DESIGN)_low_power_compact.toml
+LPC_PERIOD_NS = $(shell python3 scripts/mode_vars.py $(LPC_CONFIG) func | tr ' ' '\n' | sed -n 's/^CLOCK_PERIOD_PS=//p' | awk '{ print $$1 / 1000 }')
+LPC_SIGNOFF_OUT ?= $(B)/signoff_compact
+LPC_RELEASE_OUT ?= $(B)/signoff_compact_release
+LPC_BUILD = $(shell mkdir -p $(LPC_DIR) && cd $(LPC_DIR) && pwd -P)
+LPC_MAKE = $(MAKE) --no-print-directory -C $(LPC_SOURCE) GRADE=low_power_compact BUILD_DIR=$(LPC_BUILD)
+
+source-compact:
+	$(call variant_source,$(LPC_SOURCE),$(LPC_PATCHES),compact derivative)
+	@python3 scripts/grade_design.py --design $(LPC_SOURCE)/design.json --period-ns $(LPC_PERIOD_NS) \
+		--rtl-root $(LPC_SOURCE) --out $(LPC_DIR)/design.json
+
+# The stages before detailed routing, for judging a floorplan
+place-compact: source-compact
+	$(LPC_MAKE) place
+global-route-compact: source-compact
+	$(LPC_MAKE) global_route
+
+route-compact: source-compact
+	$(LPC_MAKE) route route_checks
+
+gds-compact views-compact views-check-compact own-checks-compact equiv-compact: %-compact: route-compact
+	$(LPC_MAKE) $*
+
+# The lockstep against release 1.1, the bench with the gates held open and the
+# gate pulse check, as for release 1.3, on the derivative's copy, with their
+# own folders
+lockstep-compact gates-open-compact gate-pulse-compact: %-compact:
+	$(MAKE) --no-print-directory $*-low-power LP_DIR=$(LPC_DIR) LP_CONFIG=$(LPC_CONFIG) LP_PATCHES="$(LPC_PATCHES)" \
+		CHECKS_DIR=$(LPC_DIR)/checks
+
+layout_picture-compact: route-compact
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LPC_DIR)/final/$(DESIGN).def PICTURE_PNG=doc/figures/layout_compact.png \
+		openroad -exit flow/layout_picture.tcl > $(LOGS)/layout_picture_compact.log 2>&1 || { tail -20 $(LOGS)/layout_picture_compact.log; exit 1; }
+
+early-compact: route-compact
+	signoff run $(LPC_CONFIG) --early $(LPC_DIR)/final/$(DESIGN).def
+
+ci-flow-compact: early-compact
+	python3 scripts/check_layout.py --floorplan $(LPC_DIR)/floorplan/$(DESIGN).def --placed $(LPC_DIR)/place/$(DESIGN).def \
+		--flow flow --routed $(LPC_DIR)/reports/route_checks.txt --pending signoff/pending --design $(DESIGN)_low_power_compact --shift \
+		--utilization 70
+	@$(LPC_MAKE) equiv || { grep -q '^$(DESIGN)_low_power_compact:equiv-rtl[[:space:]]' signoff/pending && \
+		echo "equivalence with the RTL is open, as signoff/pending lists under $(DESIGN)_low_power_compact:equiv-rtl"; }
+
+# The derivative from a clean checkout: release 1.1's database first, which the
+# [frozen] table compares, then the derivative through routing, GDS, the
+# hand-off views and their check, the whole sign-off, the own checks with the
+# lockstep against release 1.1, the bench with the gates held open and the gate
+# pulse check, and equivalence.
+signoff-compact:
+	$(MAKE) route eco
+	$(MAKE) route-compact
+	$(LPC_MAKE) gds views views-check
+	@mkdir -p $(LOGS)
+	@status=0; \
+	signoff run $(LPC_CONFIG) -j $(SIGNOFF_JOBS) --out $(LPC_SIGNOFF_OUT) > $(LOGS)/signoff_compact.log 2>&1; \
+	tail -n 3 $(LOGS)/signoff_compact.log; \
+	tail -n 1 $(LOGS)/signoff_compact.log | grep -q '^SIGNOFF PASS' || { echo "sign-off: not passed, log in $(LOGS)/signoff_compact.log"; status=1; }; \
+	$(LPC_MAKE) own-checks || status=1; \
+	$(MAKE) lockstep-compact gates-open-compact gate-pulse-compact || status=1; \
+	$(LPC_MAKE) equiv || status=1; \
+	if [ $$status -eq 0 ]; then echo "make signoff-compact: PASS"; else echo "make signoff-compact: FAIL"; fi; \
+	exit $$status
+
+release-compact:
+	signoff run $(LPC_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(LPC_RELEASE_OUT)
+
+capture-timed-compact:
+	$(LPC_MAKE) scan-capture-timed CAPTURE_CORNER=SS
+	$(LPC_MAKE) scan-capture-timed CAPTURE_CORNER=FF
 endif

@@ -9,6 +9,8 @@ import sys
 
 KIT = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
 
+# The floorplan's utilization target in percent: 62 (release 1.1), or the
+# setting that sized the core (FLOW_CORE_UTILIZATION, a fraction), or --utilization
 TARGET_UTILIZATION = 62.0
 UTILIZATION_TOLERANCE = 1.0
 MACRO_HALO = 2.0
@@ -233,7 +235,7 @@ def find_macros(layout, lef):
     return found
 
 
-def check_utilization(floorplan, lef, report):
+def check_utilization(floorplan, lef, report, target=TARGET_UTILIZATION):
     if not floorplan.rows:
         report.result("utilization", False, "no rows in %s" % floorplan.path)
         return
@@ -248,8 +250,8 @@ def check_utilization(floorplan, lef, report):
         width, height = lef.size[master]
         used += width * height
     utilization = 100.0 * used / core_area
-    report.result("utilization", abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
-                  "%.2f%% of the core at the floorplan (target %.0f%% within %.0f)" % (utilization, TARGET_UTILIZATION, UTILIZATION_TOLERANCE))
+    report.result("utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
+                  "%.2f%% of the core at the floorplan (target %.0f%% within %.0f)" % (utilization, target, UTILIZATION_TOLERANCE))
     width = floorplan.die[2] - floorplan.die[0]
     height = floorplan.die[3] - floorplan.die[1]
     report.result("outline", abs(width / height - 2.0) < 0.01,
@@ -639,6 +641,9 @@ def main():
     parser.add_argument("--design", default="gateway_ldpc", help="the configuration's name, which pending rows name")
     parser.add_argument("--shift", action="store_true", help="the routed figures hold the shift mode's slack too")
     parser.add_argument("--lef", help="abstract LEF of the block, held to the M7 bands of the floorplan")
+    setting = os.environ.get("FLOW_CORE_UTILIZATION", "")
+    parser.add_argument("--utilization", type=float, default=100.0 * float(setting) if setting else TARGET_UTILIZATION,
+                        help="the floorplan's utilization target in percent (default: FLOW_CORE_UTILIZATION, else 62)")
     args = parser.parse_args()
     if not args.placed and not args.lef:
         parser.error("give --placed or --lef")
@@ -652,7 +657,7 @@ def main():
         lef = Lef(sorted(glob.glob(os.path.join(KIT, "asap7sc7p5t_28_*_1x_220121a.lef"))) +
                   [os.path.join(KIT, m + ".lef") for m in ("fakeregfile_64x64", "fakeregfile_128x64", "fakeram7_64x256")])
         placed = Def(args.placed)
-        core = check_utilization(floorplan, lef, report)
+        core = check_utilization(floorplan, lef, report, args.utilization)
         if core:
             check_macros(placed, lef, core, report)
         else:
