@@ -30,7 +30,7 @@ RTL_SOURCES = $(shell sed -e 's,//.*,,' -e 's,\#.*,,' $(FILE_LIST) 2>/dev/null |
 RTL_HEADERS = $(wildcard $(dir $(FILE_LIST))*.vh $(dir $(FILE_LIST))*.svh)
 
 .DELETE_ON_ERROR:
-.PHONY: signoff release signoff-1.0 release-1.0 timing-classes congestion-map utilization all synth floorplan scan power place report check early picture cts global_route route route_checks gds views views-check equiv layout_picture ci-flow clean FORCE
+.PHONY: signoff release signoff-1.0 release-1.0 timing-classes congestion-map utilization spans all synth floorplan scan power place report check early picture cts global_route route route_checks gds views views-check equiv layout_picture ci-flow clean FORCE
 all: report check
 
 # Content stamps
@@ -231,6 +231,11 @@ congestion-map: $(B)/global_route/$(DESIGN).odb
 		> $(LOGS)/route_segments.log 2>&1 || { tail -5 $(LOGS)/route_segments.log; echo "congestion map: FAIL, no segments"; exit 1; }
 	python3 scripts/congestion_map.py --segments $(B)/reports/global_route_segments.txt \
 		--floorplan $(B)/floorplan/$(DESIGN).def --png $(CONGESTION_PNG)
+
+# Long routes of the routed database: macro output buses, LLR input, slip node
+spans: $(B)/final/$(DESIGN).odb
+	@SPANS_DB=$< $(call run_layout,flow/spans.tcl) > $(LOGS)/spans.log 2>&1 || { tail -5 $(LOGS)/spans.log; exit 1; }
+	@grep '^spans:' $(LOGS)/spans.log
 
 # Utilization of the core at the floorplan, after placement and after routing
 utilization: $(B)/final/$(DESIGN).def
