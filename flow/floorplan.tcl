@@ -237,8 +237,32 @@ set test_pins [list scan_en]
 for {set i 0} {$i < 16} {incr i} {
     lappend test_pins scan_in\[$i\] scan_out\[$i\]
 }
+# The south edge keeps one order in every outline, clk after scan_out[7], so
+# that the DSP connects each part alike. Where the even spread puts another
+# count of test pins west of the clock (the compact outline's stretches do),
+# the pins before the clock are spread over the stretches west of it and the
+# rest over those east of it.
+set places [spread_along $stretches [llength $test_pins] $clock_x]
+set before_clock [expr {[lsearch -exact $test_pins "scan_out\[7\]"] + 1}]
+set west_count 0
+foreach x $places {
+    if {$x < $clock_x} { incr west_count }
+}
+if {$west_count != $before_clock} {
+    set west_stretches {}
+    set east_stretches {}
+    foreach stretch $stretches {
+        lassign $stretch from to
+        if {$from < $clock_x} { lappend west_stretches [list $from [expr {min($to, $clock_x)}]] }
+        if {$to > $clock_x} { lappend east_stretches [list [expr {max($from, $clock_x)}] $to] }
+    }
+    set places [concat [spread_along $west_stretches $before_clock $clock_x] \
+        [spread_along $east_stretches [expr {[llength $test_pins] - $before_clock}] $clock_x]]
+    puts [format "floorplan: %d test pins west of clk in the even spread, so %d go west and %d east of it" \
+        $west_count $before_clock [expr {[llength $test_pins] - $before_clock}]]
+}
 set index 0
-foreach x [spread_along $stretches [llength $test_pins] $clock_x] {
+foreach x $places {
     place_pin -pin_name [lindex $test_pins $index] -layer M5 -location [list $x 0.0] \
         -pin_size [list [dict get $pin_width M5] 0.1] -force_to_die_boundary
     incr index
