@@ -101,8 +101,10 @@ the router stored no congestion marker. The tightest area is the same in both,
 (122% in release 1.3); 3.9% of the die is above 100% against 2.9%. The first
 route's wire was 1,018,919 um against 1,146,153 um.
 
-The congestion map (``doc/figures/congestion_compact.png``, from
-``make congestion-map``) counts the router's segments per gcell and layer
+The congestion map (``doc/figures/congestion_compact_trial.png``, from
+``make congestion-map`` on the trial's global-routed database; the segments
+were kept, and the picture was drawn again from them once the database had
+been rebuilt for run 050) counts the router's segments per gcell and layer
 against the layer's tracks, less the macros' obstructions on M2 to M4 and the
 M7 bands, before the router's margins. By region, usage of the tracks in %
 and the share of gcells above 90%:
