@@ -94,3 +94,22 @@ gateway_ldpc_low_power,setup_slack_ns,0.027515
 gateway_ldpc_low_power,synth_cells,98665
 gateway_ldpc_low_power,timed_endpoints,137222
 gateway_ldpc_low_power,wire_length_um,898634
+gateway_ldpc_low_power_compact,bench_codeword_cycles,2109
+gateway_ldpc_low_power_compact,bench_decode_latency_cycles,2113
+gateway_ldpc_low_power_compact,bench_lanes,64
+gateway_ldpc_low_power_compact,bench_layer_latency_cycles,39
+gateway_ldpc_low_power_compact,cell_area_um2,17027.1
+gateway_ldpc_low_power_compact,codeword_lane_cycles,134976
+gateway_ldpc_low_power_compact,core_area_um2,30051.1
+gateway_ldpc_low_power_compact,decode_latency_lane_cycles,135232
+gateway_ldpc_low_power_compact,die_area_um2,30851.3
+gateway_ldpc_low_power_compact,excepted_endpoints,0
+gateway_ldpc_low_power_compact,exceptions,1
+gateway_ldpc_low_power_compact,hold_slack_ns,0.007743
+gateway_ldpc_low_power_compact,layer_latency_lane_cycles,2496
+gateway_ldpc_low_power_compact,period_ns,0.709
+gateway_ldpc_low_power_compact,power_mw,201.871
+gateway_ldpc_low_power_compact,setup_slack_ns,0.028367
+gateway_ldpc_low_power_compact,synth_cells,98665
+gateway_ldpc_low_power_compact,timed_endpoints,137222
+gateway_ldpc_low_power_compact,wire_length_um,849893
