@@ -45,3 +45,8 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 045-make-signoff-1600-low-power,6b17177,signoff,32.3,0.0,6.7,4,0,17172.2,112664
 046-release-1-4,6b17177,release,32.3,0.0,6.7,4,0,17172.2,112664
 047-low-power-1600-ci-and-rebuilds,6b17177,ci,21.7,0.0,6.2,4,0,17172.2,112664
+048-compact-trial,67aaf95,route,30.3,0.0,7.8,0,0,16938.4,110211
+049-compact-first-signoff,7482f21,signoff,30.3,0.0,7.8,0,0,16938.4,110211
+050-compact-signoff-record,5aba9b1,signoff,28.4,0.0,7.7,0,0,17027.1,110120
+051-make-signoff-compact-without-record-rows,279057c,signoff,28.4,0.0,7.7,0,0,17027.1,110120
+053-compact-ci-rebuilds-capture,279057c,ci,23.3,0.0,7.8,0,0,17027.1,110120
