@@ -3,7 +3,7 @@ Gateway-LDPC integration notes
 
 Gateway-LDPC is one LDPC decoder engine of the 100G coherent access DSP, delivered as a flat hard macro in ASAP7 that runs at 1.41 GHz, or at 1.6 GHz in its second grade. The DSP places 96 copies in its engine array after the demapper. Each copy takes channel LLRs on its west edge, returns decoded bits on its east edge and has its test pins on the south edge. These notes are for the owner of the DSP's top level. The behaviour at the ports is specified in ``doc/interface.rst``, and the design, floorplan and clocking in ``doc/specification.rst``.
 
-This is release 1.4. Its 1.41 GHz part is release 1.1, unchanged, and the 1.6 GHz grade of release 1.2, the low-power revision of release 1.3 and the low-power revision of the grade of release 1.4 have sections of their own below. Release 1.1 is the routed database of release 1.0 with one ECO, which times ``scan_en`` through the handover between shift and capture (``eco/README.rst``). The layout figures below come from run 021, in which ``make signoff`` built commit 94a4574 from a fresh clone, and the sign-off figures from run 022, the release run on that same build. The RTL is frozen at commit 917d1bb and is the same in every release and in both grades.
+This is release 1.5. Its 1.41 GHz part is release 1.1, unchanged, and the 1.6 GHz grade of release 1.2, the low-power revision of release 1.3, the low-power revision of the grade of release 1.4 and the compact derivative of release 1.5 have sections of their own below. Release 1.1 is the routed database of release 1.0 with one ECO, which times ``scan_en`` through the handover between shift and capture (``eco/README.rst``). The layout figures below come from run 021, in which ``make signoff`` built commit 94a4574 from a fresh clone, and the sign-off figures from run 022, the release run on that same build. The RTL is frozen at commit 917d1bb and is the same in every release and in both grades.
 
 The 1.6 GHz grade
 -----------------
@@ -116,6 +116,59 @@ all                                        225.9 mW    21.7 W      286.0 mW     
 =========================================  ==========  ==========  =======================  ====================================================
 
 The grade's parts come from ``scripts/power_parts.py`` on a power check of the grade's routed database, byte for byte that of run 032 (run 046), and the revision's from run 044. The SRAM gates take 38.8 mW of the 60.1 mW saved, the register gates 14.9 mW, and the clock tree and the logic behind the gated registers the rest. The revision's SDC files move by 72.9 ps and 114.0 ps earlier at TT and FF, and ``make views-check-1600-low-power`` holds them and its models to its layout.
+
+The compact derivative
+----------------------
+
+Release 1.5 adds the compact derivative: release 1.3's engine, with the same RTL, function, cycle counts, ports, budgets and period, in a 2:1 outline of 248.40 x 124.20 um (30,851 um2) in place of 263.52 x 131.76 um (34,721 um2). Ninety-six engines take 2.962 mm2 in place of 3.333 mm2, 0.372 mm2 less. It is a layout of its own, built by ``make signoff-compact`` in ``build/compact``, and its views are written by the same steps into ``build/compact/views/`` with the same file names. Its figures come from run 050 on the layout that the fresh clone of commit 5e7b105 rebuilt byte for byte in run 052.
+
+Unlike the other parts, it does not take release 1.1's place at the same pitch. The top changes:
+
+- the array's pitch: 248.40 um east to west and 124.20 um north to south, if the engines abut
+- the pin places: every pin keeps its edge, layer and place in the order, but the edges are shorter, so the pins stand closer (table below); the LEF gives each place
+- the M7 bands: the same period from the engine's west edge, so band k spans x = 6.144 k - 0.016 um to 6.144 k + 2.032 um as before, but for k = 0 to 40 (41 bands, 1,312 of 3,881 tracks, 33.8%); as with release 1.1's width, 248.40 um is no whole number of band periods, so the top's buses follow each copy's bands from its west edge
+- its balance against the derivative's clock latency, 280.6 ps at SS, in the views
+- the views: the derivative's netlist, Liberty, SPEF, SDC, LEF and GDS
+
+=====================================  ============================================  ============================================
+pins                                   release 1.1 and 1.3                           release 1.5
+=====================================  ============================================  ============================================
+west, 261 input pins on M4 and M6      0.489 um apart, y = 2.316 to 129.420 um       0.460 um apart, y = 2.316 to 121.884 um
+east, 69 output pins on M4 and M6      1.849 um apart, y = 2.988 um (``out_ready``)  1.740 um apart, y = 2.940 um (``out_ready``)
+                                       to 128.748 um                                 to 121.260 um
+south, ``clk`` on M5                   x = 121.788 um                                x = 117.228 um
+south, 33 test pins on M5              x = 3.996 (``scan_en``) to 259.500 um         x = 3.948 to 244.812 um (``scan_out[15]``)
+=====================================  ============================================  ============================================
+
+Nothing else changes: the port budgets, the behaviour at the ports, every cycle count, the ``shift`` mode and the scan rules are release 1.3's.
+
+==========================================  ==========================  ==========================
+figure                                      release 1.3 (run 038)       release 1.5 (run 050)
+==========================================  ==========================  ==========================
+outline                                     263.52 x 131.76 um          248.40 x 124.20 um
+setup slack at SS / TT / FF                 +27.5 / +123.9 / +171.1 ps  +28.4 / +169.7 / +205.7 ps
+hold slack at SS / TT / FF, both modes      +21.7 / +12.4 / +7.1 ps     +21.7 / +12.3 / +7.7 ps
+mean clock arrival at SS, sign-off          308.6 ps                    280.6 ps
+clock skew at the registers, sign-off       25.6 ps                     20.3 ps
+power at TT with the workload, an estimate  201.2 mW                    201.9 mW
+the same for 96 engines                     19.3 W                      19.4 W
+static IR drop, engine's own                2.02% (14.1 mV)             1.84% (12.9 mV)
+==========================================  ==========================  ==========================
+
+The derivative's power by part, one engine and 96, on the same basis as below:
+
+=========================================  ==========  ==========  =======================  ====================================================
+part                                       one engine  96 engines  release 1.3, one engine  basis
+=========================================  ==========  ==========  =======================  ====================================================
+SRAM macros, their Liberty                 106.1 mW    10.19 W     106.2 mW                 the kit's typical-only SRAM views, so an estimate
+SRAM macros, the specification's addition  30.5 mW     2.93 W      30.5 mW                  1.5 mW per two-port and 2.5 mW per single-port macro
+registers                                  39.8 mW     3.82 W      39.7 mW                  the kit's Liberty at TT with the workload's activity
+clock tree, gates included                 14.9 mW     1.44 W      14.2 mW                  the same
+other logic                                10.5 mW     1.01 W      10.6 mW                  the same
+all                                        201.9 mW    19.4 W      201.2 mW                 sign-off's ``power_mw``
+=========================================  ==========  ==========  =======================  ====================================================
+
+The power density rises with the smaller die, 6.54 mW in 1,000 um2 against 5.79 mW, which the DSP's supply and thermal budget for the array must allow; the engine's own static drop is that of the table.
 
 Hand-off
 --------

@@ -106,6 +106,6 @@ output delay on ``out_valid``, ``out_type``, ``out_last``, ``out_data``, ``scan_
 ``in_ready`` (output) and ``out_ready`` (input)                                        355 ps            313 ps
 =====================================================================================  ================  ===============
 
-The minimum outside delay is 0 on every port in both grades. In the ``shift`` mode (4.0 ns) every port has 1.6 ns outside, in both grades. Every port is driven or loaded as a BUFx2 cell with 10 fF. The cycle-level behaviour above is the same in both grades. The low-power revision of the 1.41 GHz part (release 1.3) changes nothing at the ports: its pins, budgets, cycle-level behaviour and cycle counts are those of release 1.1, and only its clock latency, which its views give, differs. The low-power revision of the grade (release 1.4) changes nothing at the ports either: its pins, budgets, cycle-level behaviour and cycle counts are those of release 1.2, and only its clock latency, which its views give, differs.
+The minimum outside delay is 0 on every port in both grades. In the ``shift`` mode (4.0 ns) every port has 1.6 ns outside, in both grades. Every port is driven or loaded as a BUFx2 cell with 10 fF. The cycle-level behaviour above is the same in both grades. The low-power revision of the 1.41 GHz part (release 1.3) changes nothing at the ports: its pins, budgets, cycle-level behaviour and cycle counts are those of release 1.1, and only its clock latency, which its views give, differs. The low-power revision of the grade (release 1.4) changes nothing at the ports either: its pins, budgets, cycle-level behaviour and cycle counts are those of release 1.2, and only its clock latency, which its views give, differs. The compact derivative (release 1.5) changes nothing at the ports either: its ports, budgets, cycle-level behaviour and cycle counts are those of release 1.3, its pins keep their edges, layers and order, and only their places on its smaller outline and its clock latency, which its views give, differ.
 
-``scan_en`` is timed in the ``shift`` mode like the other test pins. It may change 0 to 1.6 ns after a rising edge of ``clk``, counted like the other budgets from the clock at the registers, and the next rising edge must come at least 4.0 ns after the edge that it follows. Edges at the functional period are allowed only while ``scan_en`` stays at 0, between the first and the last capture edge. From the port, a change of ``scan_en`` settles at every scan flop and at the test enables of the nine clock gates within 1.60 ns at SS in the 1.41 GHz part, and within 0.40 ns in the 1.6 GHz grade, whose flow times the ``shift`` mode and buffers the port. In the low-power revision it settles at every scan flop and at the test enables of its 52 clock gates within 0.41 ns, since its flow does the same, and in the low-power revision of the grade within 0.55 ns (run 047). The rules above hold for all four. With the clock stopped, ``scan_en`` may change at any time after the last edge, provided the next edge comes at least 2.4 ns after the change.
+``scan_en`` is timed in the ``shift`` mode like the other test pins. It may change 0 to 1.6 ns after a rising edge of ``clk``, counted like the other budgets from the clock at the registers, and the next rising edge must come at least 4.0 ns after the edge that it follows. Edges at the functional period are allowed only while ``scan_en`` stays at 0, between the first and the last capture edge. From the port, a change of ``scan_en`` settles at every scan flop and at the test enables of the nine clock gates within 1.60 ns at SS in the 1.41 GHz part, and within 0.40 ns in the 1.6 GHz grade, whose flow times the ``shift`` mode and buffers the port. In the low-power revision it settles at every scan flop and at the test enables of its 52 clock gates within 0.41 ns, since its flow does the same, in the low-power revision of the grade within 0.55 ns (run 047), and in the compact derivative within 0.89 ns (run 053). The rules above hold for all five. With the clock stopped, ``scan_en`` may change at any time after the last edge, provided the next edge comes at least 2.4 ns after the change.

@@ -1,6 +1,81 @@
 Gateway-LDPC release notes
 ==========================
 
+Release 1.5
+-----------
+
+Release 1.5 is the compact derivative of the low-power 1.41 GHz part: release 1.3's engine in a 2:1 outline of 248.40 x 124.20 um (30,851 um2), 11.1% smaller than release 1.1's, at 709 ps and with the workload's power at TT at most 225 mW, against a limit of 31,250 um2 (``signoff/gateway_ldpc_low_power_compact.limits.toml``). It is a new layout from synthesis, built by ``make signoff-compact`` in ``build/compact`` from a copy of the project with release 1.1's patches and release 1.3's RTL patches, with the settings of ``grades/low_power_compact.mk``, and judged with ``signoff/gateway_ldpc_low_power_compact.toml``, whose ``[frozen]`` table holds its ports and the edge and order of its pins to the routed 1.1 database. Releases 1.0 to 1.4 are unchanged.
+
+.. image:: figures/layout_compact.png
+   :alt: Routed compact derivative
+
+The picture shows the derivative routed in run 050: the same rows as release 1.3 in the smaller outline, with narrower channels (25.28 um north, 18.55 um south) and the LLR macros 9.48 um apart.
+
+.. image:: figures/congestion_compact.png
+   :alt: Congestion map of the derivative's global route
+
+The congestion map of run 050's global route (``make congestion-map``): the router's wires per gcell against each layer's tracks, blue under half, green, yellow at 80% and red at 100%, with the macros outlined. The hot gcells lie on the macros' M4 pin edges.
+
+What changed
+~~~~~~~~~~~~
+
+- The floorplan sizes the core for a utilization that a setting gives (``FLOW_CORE_UTILIZATION``, 0.62 unless set, 0.70 for the derivative), and derives the outline, rows, pins, bands and grid from it (``flow/floorplan.tcl``). The floorplan check holds each layout to its own target (``scripts/check_layout.py``), and fails on release 1.3's floorplan judged at 70%.
+- A trial placed and global-routed release 1.3's RTL copy with release 1.3's settings in the compact outline and measured it against release 1.3 by stage, layer, region, path class and part (run 048). Global route ended with no overflow and timing met, so the plan added no setting.
+- The south edge keeps ``clk`` after ``scan_out[7]`` in every outline: where the even spread of the test pins would put another count west of the clock, each side gets its own (run 049, whose whole sign-off failed ``[frozen]`` pin order on that).
+- New measurements: ``make utilization`` (``scripts/utilization.py``) at the floorplan, after placement and after routing; ``make congestion-map`` (``flow/route_segments.tcl``, ``scripts/congestion_map.py``) with a picture; ``make spans`` (``flow/spans.tcl``) for the long routes; and ``make timing-classes CLASSES_ESTIMATE=global_route`` on a global-routed database.
+- ``make global-route-compact``, ``make route-compact`` and so on to ``make signoff-compact`` and ``make release-compact`` build and judge the derivative (``grades/grades.mk``), and CI runs its flow beside the other four.
+
+Views
+~~~~~
+
+The derivative's views are the same files as release 1.3's, shift-mode models included, in ``build/compact/views/``, written by ``make signoff-compact`` or ``make views-compact`` from its routed database and checked by ``make views-check-compact``. Its LEF has the smaller outline and the pins' new places.
+
+Sign-off
+~~~~~~~~
+
+The whole sign-off of the derivative ran on the working build with ``--record`` (run 050), which gave it its rows in ``runs/signoff.csv``. ``make signoff-compact`` then ran from a fresh clone of commit 5e7b105 with an empty build folder and passed with the same figures (run 052), and ``make release-compact`` passed with nothing open on the same build (run 054). Release 1.5 is signed off at commit 5e7b105. A first whole sign-off failed on the south pin order (run 049), and a fresh clone taken before the record's rows were committed failed only sign-off's record check (run 051).
+
+Besides the sign-off, ``make signoff-compact`` passed the views check, the eight own checks, the lockstep against release 1.1, the bench with the gates held open, the gate pulse check and equivalence (run 052). The capture test with the routed delays passed at SS and FF, and ``make ci`` passed at 279057c, whose flow files are those of 5e7b105, with the derivative's flow beside the other four and the routed DEFs of releases 1.0 to 1.4 byte for byte as before (run 053). The derivative meets its power limit with 23.1 mW in hand, 201.9 mW against 225 mW, and its outline with 398.7 um2 in hand, 30,851.3 um2 against 31,250 um2.
+
+==============================  ==========================  ==========================
+figure                          release 1.3 (run 038)       release 1.5 (run 050)
+==============================  ==========================  ==========================
+die                             263.52 x 131.76 um          248.40 x 124.20 um
+die area / core area            34,721.4 / 33,872.3 um2     30,851.3 / 30,051.1 um2
+utilization, floorplan          62.51%                      70.43%
+utilization, placed / routed    70.68% / 71.83%             80.49% / 81.21%
+global route, left over         3 edges                     none (4 edges in the first route)
+power at TT, workload           201.2 mW, an estimate       201.9 mW, an estimate
+setup at SS / TT / FF           +27.5 / +123.9 / +171.1 ps  +28.4 / +169.7 / +205.7 ps
+hold at SS / TT / FF            +21.7 / +12.4 / +7.1 ps     +21.7 / +12.3 / +7.7 ps
+shift setup at SS               +1,732.7 ps                 +1,368.2 ps
+worst port setup at SS          +45.5 ps (``out_ready``)    +66.3 ps (output data)
+clock at the registers          25.6 ps skew, 308.6 ps      20.3 ps skew, 280.6 ps
+clock tree before routing       14.9 ps, 329.8 to 344.8 ps  18.6 ps, 298.5 to 317.1 ps
+static IR drop                  2.02% (14.1 mV)             1.84% (12.9 mV)
+codeword rate                   2,109 cycles                2,109 cycles
+last input to first output      2,113 cycles                2,113 cycles
+cells, synthesized              98,665                      98,665
+cells, routed                   110,323                     110,120
+SLVT share                      8.44%                       10.52%
+cell area                       16,945.1 um2                17,027.1 um2
+wire length                     898,634 um                  849,893 um
+==============================  ==========================  ==========================
+
+Run 050 compares the derivative with release 1.3 figure by figure, power by part included.
+
+Weaknesses and misses
+~~~~~~~~~~~~~~~~~~~~~
+
+Those of 1.3, 1.1 and 1.0 below stand for the derivative too. Added for it:
+
+- The array's pitch and the pins' places change: the top cannot take the derivative in release 1.1's or 1.3's place without moving its connections, and the power density rises by about 13%.
+- The congestion map is the project's estimate from the router's segments against the layers' tracks before the router's margins; the overflow figures are the router's own.
+- The derivative's outline is 30,851 um2, not the largest that the limit allows (31,120 um2 at 69.34%), because the floorplan takes the height step nearer its utilization target and 0.69 would give a die over the limit.
+- ``scan_en`` settles at its 26,694 enable pins within 0.89 ns at SS, against 0.41 ns in release 1.3, and the ``shift`` setup slack is +1,368.2 ps against +1,732.7 ps. Both are inside the 4.0 ns shift period and the port's 1.6 ns, but why its buffer tree is slower was not looked into.
+- Sign-off's rtl check rests 11 of its 83,981 compare points on random runs (the syndrome counters of the packer); the project's equivalence proof covers them, as for release 1.3.
+- The DRC deck judged 65 of the die's 325 windows (runs 050 and 052).
+
 Release 1.4
 -----------
 

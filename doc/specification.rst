@@ -1,7 +1,7 @@
 Gateway-LDPC specification
 ==========================
 
-Gateway-LDPC is one decoder engine of a 100G coherent access DSP, which places 96 of them after its demapper. It decodes a rate-0.8 quasi-cyclic LDPC code of 2,560 bits by layered offset min-sum in exactly 12 iterations, and it tolerates 90-degree phase slips of the 16QAM constellation by keeping a four-state slip belief for every column of the code. The engine is one flat hard macro in ASAP7 at 1.41 GHz (709 ps) with 19 SRAM macros, and a 1.6 GHz grade (625 ps) of the same RTL, outline and pins is built beside it (see Speed grade 1600). The Python model in ``model/`` is the bit-exact reference for everything below, and ``doc/interface.rst`` specifies what is seen at the ports.
+Gateway-LDPC is one decoder engine of a 100G coherent access DSP, which places 96 of them after its demapper. It decodes a rate-0.8 quasi-cyclic LDPC code of 2,560 bits by layered offset min-sum in exactly 12 iterations, and it tolerates 90-degree phase slips of the 16QAM constellation by keeping a four-state slip belief for every column of the code. The engine is one flat hard macro in ASAP7 at 1.41 GHz (709 ps) with 19 SRAM macros, and a 1.6 GHz grade (625 ps) of the same RTL, outline and pins is built beside it (see Speed grade 1600). Low-power revisions of both (releases 1.3 and 1.4) and a compact derivative of the low-power 1.41 GHz part in a smaller outline (release 1.5, see Compact derivative) are built from a patched copy of the same RTL. The Python model in ``model/`` is the bit-exact reference for everything below, and ``doc/interface.rst`` specifies what is seen at the ports.
 
 Names
 -----
@@ -705,3 +705,97 @@ What the revision changes:
 The tree builder balances every branch against the slip node's, whose two gates drive 6,356 and 4,032 registers over the whole width of the die with three or four levels of buffers each. Where the builder hangs those two gates three buffers below the root, as in the first layout, the free tree is padded to 8 levels and the registers' mean arrival is about 17 ps later than in the grade (run 041). In the released layout it hangs the slip gate one buffer below the root, and the mean arrival at the registers is 277.7 ps at SS, below the grade's 290.4 ps, with 20.5 ps of skew (run 044). The worst setup path is logic inside one gated group, so the gates cost the grade's margin nothing there.
 
 In run 044 the workload takes 225.9 mW at TT: 120.3 mW in the SRAM macros' Liberty, 45.6 mW in the registers, 17.4 mW in the clock tree and its gates, 12.2 mW in the rest of the logic and the specification's 30.5 mW for the macros, against 159.0, 60.4, 20.2, 15.8 and 30.5 mW (286.0 mW) in the grade. Each gate's enable duty is that of release 1.3, because the workload takes the same cycles.
+
+Compact derivative
+------------------
+
+Release 1.5 is release 1.3 in a smaller outline: a 2:1 die of at most 31,250 um2 in place of 34,722 um2, so that 96 engines give back at least 0.33 mm2 of the DSP, at 709 ps and at most 225 mW at TT with the workload (``signoff/gateway_ldpc_low_power_compact.limits.toml``). Every other target is release 1.3's. Its sign-off configuration is ``signoff/gateway_ldpc_low_power_compact.toml``.
+
+What the derivative keeps:
+
+- release 1.3's RTL, the copy with release 1.1's patches and ``low_power/*.patch``, with no further patch, and so the function, every output in every cycle and every cycle count (2,109 cycles a codeword, 2,113 from the last input beat to the first output beat, 39 cycles of layer latency)
+- the ports and the edge and order of every pin, held by the derivative's ``[frozen]`` table to the routed 1.1 database
+- the 19 memories in the same rows, order and orientations, the M7 reservation of a third of the tracks in bands at the DSP's band period, M8 and M9 for the supply, and every timing, power and physical target of release 1.3 at 709 ps
+- release 1.3's flow settings: repairs that time the ``shift`` mode, the memory gates in place of the SRAM clock buffers with the SRAM clock lead kept, and the global-route margins that leave M6 and the lane south of the rows their tracks
+
+What the derivative changes:
+
+- the outline, from one setting: ``FLOW_CORE_UTILIZATION=0.70`` in ``grades/low_power_compact.mk``, from which ``flow/floorplan.tcl`` derives the die, and from the die the macro rows, pins, M7 bands and power grid, as it derives release 1.1's from 62%; no coordinate of release 1.1's outline is typed in
+- the pins' places, which move with the edges, and so the pitch of the engine array
+- the implementation, anew from synthesis in ``build/compact``
+
+Outline
+~~~~~~~
+
+The derivative's synthesized netlist is release 1.3's (98,665 cells), and the floorplan derives its core as in the Outline section above (run 048):
+
+=============================================  =================================================================
+quantity                                       value
+=============================================  =================================================================
+macros                                         7,232.0 um2, as above
+synthesized cells                              13,789.4 um2
+core at 70%                                    (7,232.0 + 13,789.4) / 0.70 = 30,031 um2
+core of a 2:1 die of height H, 1.08 um margin  (2H - 2.16) x (H - 2.16), so H = 124.16 um
+H on the 0.54 um step nearer 70%               124.20 um (69.95%), against 123.66 um (70.57%)
+die                                            248.40 x 124.20 um = 30,851.3 um2, 11.1% less than 34,721.4 um2
+core                                           246.24 x 122.04 um = 30,051.1 um2, 452 rows
+=============================================  =================================================================
+
+Ninety-six engines then take 2.962 mm2 in place of 3.333 mm2, 0.372 mm2 less. The setting is 0.70 and not the largest die under the limit (124.74 um, 31,120 um2, 69.34%): the floorplan takes the step nearer its target, and at 0.69 that would be 125.28 um, whose die of 31,390 um2 breaks the limit. The floorplan check (``scripts/check_layout.py``) holds the floorplan to the derivative's own 70% within one point, where it holds release 1.1's to 62%.
+
+Utilization, measured by ``scripts/utilization.py`` on each stage's DEF (cells with taps, fill aside, and macros against the core's rows; in brackets the cells against the core less the macros):
+
+==============  ================  ================
+stage           release 1.3       release 1.5
+==============  ================  ================
+floorplan       62.51% (52.34%)   70.43% (61.06%)
+placement       70.68% (62.72%)   80.49% (74.31%)
+routed          71.83% (64.18%)   81.21% (75.25%)
+==============  ================  ================
+
+Rows and pins
+~~~~~~~~~~~~~
+
+The macro rows keep their rule: from 15 um east of the LLR macros to 15 um short of the core's east edge, with the channels taking the width that the macros leave, at least 10 um:
+
+=========  ======  ========  ===============================================  ======================
+row        macros  channels  channel width                                    release 1.3
+=========  ======  ========  ===============================================  ======================
+north      8       4         (167.99 - 8 x 8.36) / 4 = 25.28 um               29.06 um
+south      9       5         (167.99 - 9 x 8.36) / 5 = 18.55 um               21.57 um
+=========  ======  ========  ===============================================  ======================
+
+The two LLR macros stand 15 um from the core's west edge with 9.48 um between them and the core's edges (12.00 um in release 1.3), their pins facing east across the 15 um channel. Each macro keeps its 2 um halo and its orientation rule.
+
+The pins keep their edges, layers and order. On the west edge the 261 input pins share the core's height less a micron at each end, 120.04 um, so they stand 0.460 um apart (0.920 um on each of M4 and M6), against 0.489 um in release 1.3; the 69 output pins of the east edge stand 1.740 um apart (1.849 um). On the south edge ``clk`` stays in the middle of the free stretch nearest the die's middle, and the 33 test pins share the free stretches between the macros' halos. There the even spread would put 18 test pins west of the clock, where the order has 17 (``scan_en`` to ``scan_out[7]``), so the floorplan spreads those 17 over the stretches west of the clock and the other 16 over those east of it (run 049).
+
+M7, grid and drop
+~~~~~~~~~~~~~~~~~
+
+M7 has 3,881 tracks across the narrower die. The bands keep the DSP's period, 32 tracks every 96 from the die's west edge: 41 bands, 1,312 tracks, 33.8% (43 bands and 33.4% in release 1.1). The band at the east edge is whole, so the share is slightly above a third.
+
+The grid keeps its straps and pitches: M5 pairs in the middle of each free stretch between M7 bands (40 pairs across the core, 43 in release 1.3), M8 pairs every 5.4 um (22, against 24) and M9 pairs every 12.288 um (20, against 21), the last being the engine's power pins. The current per unit of area rises with the smaller die, by about 11% at release 1.3's power, while each strap keeps its width and pitch, so the drop should stay near release 1.3's 2.02%. Sign-off measured 1.84% (12.9 mV) (run 050).
+
+Long routes
+~~~~~~~~~~~
+
+The die is 15.1 um narrower and 7.6 um lower. ``make spans`` measures the wire of the nets that each macro group drives, of the LLR input ports' nets, and where the slip node's registers lie, in release 1.3's routed database and the derivative's:
+
+==================================  =================================  =================================
+route                               release 1.3                        release 1.5
+==================================  =================================  =================================
+posterior read data, 448 nets       18,444 um, 41.2 um a net           13,713 um, 30.6 um a net
+delay-line read data, 384 nets      12,646 um, 32.9 um                 14,198 um, 37.0 um
+check-state read data, 192 nets     6,767 um, 35.2 um                  6,257 um, 32.6 um
+slip-belief read data, 64 nets      352 um, 5.5 um                     2,623 um, 41.0 um
+LLR bank read data, 512 nets        13,176 um, 25.7 um                 14,972 um, 29.2 um
+``in_data`` ports, 256 nets         1,001 um, 3.9 um                   682 um, 2.7 um
+slip node's 10,749 registers, x     1.2 to 187.8 um                    1.2 to 174.3 um
+==================================  =================================  =================================
+
+The 448-bit posterior buses to the 64 lanes are 26% shorter, with the north row 15 um shorter. The slip-belief macro's 64 read nets run 41.0 um on average against 5.5 um, since the placer set their loads further from the macro in the middle of the north row, and the delay-line and LLR read data run 3 to 4 um more a net; none of them holds the worst path (Results below). The slip node's registers span 70% of the die's width in both layouts, so its spans shrink with the die. The whole routed wire is 849,893 um against 898,634 um (run 050).
+
+Results
+~~~~~~~
+
+A trial placed and global-routed the derivative with release 1.3's settings before any other change (run 048). Global route ended with no overflow and the slip node's logic held the worst paths, as in release 1.3, so the plan added no setting, and the layout of run 050 is that flow with the south order kept. In run 050 setup is +28.4 ps at SS (the slip evidence sums, logic inside the slip gate's group), hold +7.7 ps at FF in both modes, and no path into a gate's enable comes within 40 ps. The clock tree before routing spans 298.5 to 317.1 ps of insertion with 18.6 ps of skew at SS, and after routing the registers' mean arrival is 280.6 ps with 20.3 ps of skew. The workload takes 201.9 mW at TT: 106.1 mW in the SRAM macros' Liberty, 39.8 mW in the registers, 14.9 mW in the clock tree and its gates, 10.5 mW in the rest of the logic and the specification's 30.5 mW for the macros, against 106.2, 39.7, 14.2, 10.6 and 30.5 mW (201.2 mW) in release 1.3. The static drop is 1.84% (12.9 mV).

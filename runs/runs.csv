@@ -49,4 +49,6 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 049-compact-first-signoff,7482f21,signoff,30.3,0.0,7.8,0,0,16938.4,110211
 050-compact-signoff-record,5aba9b1,signoff,28.4,0.0,7.7,0,0,17027.1,110120
 051-make-signoff-compact-without-record-rows,279057c,signoff,28.4,0.0,7.7,0,0,17027.1,110120
+052-make-signoff-compact,5e7b105,signoff,28.4,0.0,7.7,0,0,17027.1,110120
 053-compact-ci-rebuilds-capture,279057c,ci,23.3,0.0,7.8,0,0,17027.1,110120
+054-release-1-5,5e7b105,release,28.4,0.0,7.7,0,0,17027.1,110120
