@@ -716,7 +716,7 @@ What the derivative keeps:
 - release 1.3's RTL, the copy with release 1.1's patches and ``low_power/*.patch``, with no further patch, and so the function, every output in every cycle and every cycle count (2,109 cycles a codeword, 2,113 from the last input beat to the first output beat, 39 cycles of layer latency)
 - the ports and the edge and order of every pin, held by the derivative's ``[frozen]`` table to the routed 1.1 database
 - the 19 memories in the same rows, order and orientations, the M7 reservation of a third of the tracks in bands at the DSP's band period, M8 and M9 for the supply, and every timing, power and physical target of release 1.3 at 709 ps
-- release 1.3's flow settings: repairs that time the ``shift`` mode, the memory gates in place of the SRAM clock buffers with the SRAM clock lead kept, and the global-route margins that leave M6 and the lane south of the rows their tracks
+- release 1.3's flow settings: repairs that time the ``shift`` mode, the memory gates in place of the SRAM clock buffers with the SRAM clock lead kept, and the global-route margins that leave M6 and the lane south of the rows their tracks; ``flow/global_route.tcl`` takes the core's box and each macro's pin edge from the database, so the M2 margin over the rows and the M5 strips at the macros' pin edges follow the new rows with no change
 
 What the derivative changes:
 
