@@ -65,7 +65,7 @@ bits          content
 ============  =============================================================================
 7:0           number of check-node lanes (64)
 15:8          largest layer latency, in cycles, of the last codeword output before this reply
-31:16         cycles from the start of that codeword's posterior initialization to its last write-back
+31:16         cycles from the start of that codeword's posterior initialization to its last write-back, saturating at 65,535
 47:32         beats discarded since reset, saturating at 65,535
 55:48         slip penalty that the next codeword will get
 56            slip enable that the next codeword will get
@@ -77,16 +77,18 @@ Fields 47:32 to 56 are taken when the request is accepted, so a reply does not d
 Ordering
 --------
 
-Codeword outputs leave in the order in which the codewords' last beats were accepted, and a codeword's 34 beats are never interleaved with another's. A status request is answered after the output of every codeword whose last beat was accepted before the request, and before the output of any codeword whose last beat comes after it. A request that arrives inside a codeword is therefore answered before that codeword's output. At most four requests can wait at once, so the engine never waits for input to answer one.
+Codeword outputs leave in the order in which the codewords' last beats were accepted, and a codeword's 34 beats are never interleaved with another's. A status request is answered after the output of every codeword whose last beat was accepted before the request, and before the output of any codeword whose last beat comes after it. A request that arrives inside a codeword is therefore answered before that codeword's output. A request waits from its acceptance until its reply is taken. At most four requests can wait at once, so the engine never waits for input to answer one.
+
+With ``out_ready`` held at 1, the 32 data beats of a codeword leave one a cycle, its first status beat is taken at most 37 cycles after the last data beat and the second in the next cycle, and a reply is taken 4 cycles after its request is accepted or in the cycle after the beat ahead of it, whichever is later.
 
 Flow control
 ------------
 
 ``out_valid``, once 1, stays 1 with ``out_type``, ``out_last`` and ``out_data`` unchanged until the beat is taken. ``out_ready`` may change in any cycle.
 
-``in_ready`` may fall in the cycle after any transfer and rises when the engine can take any type of beat. It is 0 while no LLR bank is free (one codeword decoding and the next fully loaded), while four status requests wait, and during and after reset as below. The sender holds its beat until ``in_ready`` is 1.
+``in_ready`` falls only in the cycle after a transfer, or at a reset edge, and rises when the engine can take any type of beat. It is 0 while no LLR bank is free (each holds a codeword that is loaded or decoding), while four status requests wait, and during and after reset as below. The sender holds its beat until ``in_ready`` is 1.
 
-The engine holds three codewords at most: one being output, one decoding and one loading. With ``out_ready`` held low, the output of a codeword stops, the next codeword waits for its posterior, and the input then stops.
+The engine holds four codewords at most: the rest of one in the output packer, one in the posterior and one in each LLR bank. With ``out_ready`` held low, the output of a codeword stops, the codewords behind it stop in turn, and the input stops once both LLR banks are full.
 
 Reset
 -----

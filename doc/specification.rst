@@ -75,7 +75,7 @@ Layer update
 For each check (lane r) of layer l, with the layer's edges j = 0 to 19 in read order, column ``c_j``, shift ``s_j`` and posterior ``P_j = P[c_j][(r + s_j) mod 64]``:
 
 1. ``R_old_j`` from the state stored for this layer and lane in the previous iteration, and the stored edge sign ``e_j``: magnitude ``min(max((j == index ? min2 : min1) - 2, 0), 15)`` (offset 0.5, limit 3.75), sign ``sign_product XOR e_j``. In iteration 0, ``R_old_j`` is 0.
-2. ``Q_j = sat6(P_j - R_old_j)``, stored as sign ``(P_j - R_old_j) < 0`` and magnitude ``min(|P_j - R_old_j|, 31)``. The sign ``q_j`` is stored as the new edge sign.
+2. ``Q_j`` is ``P_j - R_old_j`` clipped to -31 to 31, stored as sign ``(P_j - R_old_j) < 0`` and magnitude ``min(|P_j - R_old_j|, 31)``. The sign ``q_j`` is stored as the new edge sign.
 3. Running minimum over j in read order, starting from min1 = min2 = 31, index = 0, sign product = 0: if ``|Q_j| < min1`` then min2 = min1, min1 = ``|Q_j|``, index = j; else if ``|Q_j| < min2`` then min2 = ``|Q_j|``. The sign product is the XOR of all ``q_j``. Ties keep the earlier index.
 4. ``R_new_j``: magnitude ``min(max((j == index ? min2 : min1) - 2, 0), 15)``, sign ``sign_product XOR q_j``.
 5. ``P_new_j = sat7(Q_j + R_new_j)`` (both as signed values), written back to ``P[c_j][(r + s_j) mod 64]``.
@@ -201,7 +201,7 @@ R+1            edge-sign read
 R+2            shift amount to the shifter's slice copies
 R+3            shifter stage A rotates by ``8 s[5:3]``; the prefetched state word is loaded into the lanes
 R+4            shifter stage B gives P; the lanes form ``R_old``; at slot 19 the next layer's state becomes current
-R+5            ``Q = sat6(P - R_old)``
+R+5            ``Q`` is ``P - R_old`` clipped to -31 to 31
 R+6            running minimum, the one-cycle recurrence; delay-line write of Q; edge-sign write; at slot 19 the final state is loaded for the write-back
 R+7 to R+22    the 16 lane-state stores of the layer, after slot 19 only
 =============  ====================================================================================
@@ -427,7 +427,7 @@ E+3    ``reset_done`` set
 E+4    ``in_ready`` set; a beat can transfer at E+5
 =====  ==================================================================
 
-The workload run measures ``in_ready`` rising 4 cycles after E, inside the 8 that the interface allows. In the other direction, a low ``rst_n`` reaches the units at the third edge after it is sampled, and the ports are already closed from the first.
+The workload run measures ``in_ready`` rising 4 cycles after E, as the interface gives. In the other direction, a low ``rst_n`` reaches the units at the third edge after it is sampled, and the ports are already closed from the first.
 
 Scan
 ~~~~
