@@ -17,6 +17,8 @@ SLIP_ES_N0_DB = 18.0
 UNDECODABLE_ES_N0_DB = 13.0
 CANDIDATES = 64
 MAX_BEATS = 250
+ONE_SLIP_STREAM = 8
+ONE_SLIP_STATES = (1, 2, 3)
 
 
 # Codeword selection
@@ -176,6 +178,61 @@ def reset_after_set(rng):
     return beats
 
 
+def one_slip_set(rng):
+    """Noiseless codewords with one slipped column, every column under every state. The
+    expected output comes from the messages and the states, not from the decoder."""
+    plan = [(column, state) for column in range(matrix.COLUMNS) for state in ONE_SLIP_STATES]
+    messages = encoder.random_messages(rng, len(plan))
+    codewords = encoder.encode(messages)
+    states = np.zeros((len(plan), matrix.COLUMNS), dtype=np.int64)
+    for index, (column, state) in enumerate(plan):
+        states[index, column] = state
+
+    # Channel without noise, quantized to +-7
+    n0 = channel.SYMBOL_ENERGY / 10 ** (SLIP_ES_N0_DB / 10)
+    symbols = channel.apply_slips(channel.modulate(codewords), states)
+    llr = channel.quantize(channel.max_log_llr(symbols, n0), channel.DEFAULT_SCALE)
+    llr = llr.reshape(-1, matrix.COLUMNS, matrix.SIZE)
+    check_one_slip_llrs(llr, codewords, plan)
+
+    beats = []
+    outputs = []
+    for index in range(len(plan)):
+        beats += stream.codeword_beats(llr[index])
+        outputs += sent_output_beats(messages[index], states[index])
+    return beats, outputs
+
+
+def check_one_slip_llrs(llr, codewords, plan):
+    """Unslipped bits read +-7 by the bit, and the slipped column's quadrant pairs undo to the
+    sent bits through the state table."""
+    sent = np.where(codewords == 1, -channel.LLR_MAX, channel.LLR_MAX).reshape(llr.shape)
+    for index, (column, state) in enumerate(plan):
+        others = np.arange(matrix.COLUMNS) != column
+        assert np.array_equal(llr[index, others], sent[index, others]), (column, state)
+        received = llr[index, column].reshape(-1, 4)
+        transmitted = sent[index, column].reshape(-1, 4)
+        bit0, bit1 = channel.state_table(received[:, 0], received[:, 1], state)
+        assert np.array_equal(bit0, transmitted[:, 0]), (column, state)
+        assert np.array_equal(bit1, transmitted[:, 1]), (column, state)
+        assert np.array_equal(received[:, 2:], transmitted[:, 2:]), (column, state)
+        assert not np.array_equal(received[:, :2], transmitted[:, :2]), (column, state)
+
+
+def sent_output_beats(message, states):
+    """34 output beats of a codeword decoded to its message with every slip state found."""
+    beats = []
+    for column in range(matrix.INFO_COLUMNS):
+        bits = message[matrix.SIZE * column:matrix.SIZE * (column + 1)]
+        beats.append((stream.DATA_BEAT, 0, sum(int(bit) << element for element, bit in enumerate(bits))))
+    low = sum(int(states[column]) << (2 * column) for column in range(matrix.INFO_COLUMNS))
+    high = sum(int(states[column]) << (2 * column - 64) for column in range(matrix.INFO_COLUMNS, matrix.COLUMNS))
+    parity_satisfied = 1
+    beats.append((stream.STATUS_BEAT, 0, low))
+    beats.append((stream.STATUS_BEAT, 1, high | parity_satisfied << 16))
+    return beats
+
+
 SETS = [
     ("clean", clean_set, "three noisy codewords without slips, then a status request"),
     ("slip", slip_set, "three codewords with persistent slips of states 1 to 3, slip enabled"),
@@ -195,6 +252,9 @@ SETS = [
      "slip disabled, then a status request"),
 ]
 
+ONE_SLIP = ("one_slip", one_slip_set,
+            "120 noiseless codewords, each with one slipped column, every column under states 1 to 3")
+
 
 # Files
 
@@ -210,6 +270,11 @@ def write_set(directory, name, beats):
     assert len(beats) <= MAX_BEATS, (name, len(beats))
     engine = stream.Engine()
     outputs = engine.run(beats)
+    write_files(directory, name, beats, outputs)
+    return engine, outputs
+
+
+def write_files(directory, name, beats, outputs):
     with open(os.path.join(directory, f"{name}.in.hex"), "w") as handle:
         for beat in beats:
             handle.write(input_line(*beat) + "\n")
@@ -218,7 +283,6 @@ def write_set(directory, name, beats):
         for beat in outputs:
             handle.write(output_line(*beat) + "\n")
         handle.write(OUT_SENTINEL + "\n")
-    return engine, outputs
 
 
 def describe(engine):
@@ -234,11 +298,15 @@ def main(argv=None):
     parser = argparse.ArgumentParser(prog=COMMAND)
     parser.add_argument("--directory", default=CASES)
     parser.add_argument("--seed", type=int, default=2025)
+    parser.add_argument("--set", choices=[name for name, _, _ in SETS] + [ONE_SLIP[0]],
+                        help="write only this set's two files, leaving the other sets and README.rst as they are")
     args = parser.parse_args(argv)
 
     os.makedirs(args.directory, exist_ok=True)
     summary = []
     for number, (name, build, text) in enumerate(SETS):
+        if args.set not in (None, name):
+            continue
         rng = np.random.default_rng([args.seed, number])
         beats = build(rng)
         engine, outputs = write_set(args.directory, name, beats)
@@ -246,7 +314,17 @@ def main(argv=None):
         print(f"{name}: {len(beats)} input beats, {len(outputs)} output beats")
         for note in describe(engine):
             print(f"  {note}")
-    write_readme(args.directory, summary)
+
+    # Set whose expected output does not come from the decoder
+    if args.set in (None, ONE_SLIP[0]):
+        name, build, text = ONE_SLIP
+        beats, outputs = build(np.random.default_rng([args.seed, ONE_SLIP_STREAM]))
+        write_files(args.directory, name, beats, outputs)
+        summary.append((name, text, len(beats), len(outputs)))
+        print(f"{name}: {len(beats)} input beats, {len(outputs)} output beats")
+
+    if args.set is None:
+        write_readme(args.directory, summary)
     return 0
 
 
@@ -281,6 +359,12 @@ their bounds instead of comparing them. The noisy codewords were drawn at an Es/
 sent word with every slip state found. The undecodable set is the exception: its codewords were
 drawn at {UNDECODABLE_ES_N0_DB - 1.0:g} to {UNDECODABLE_ES_N0_DB + 2.0:g} dB and kept only when some
 checks stay unsatisfied after the last iteration.
+
+The one_slip set does not go through the decoder. Its LLRs are those of the channel without
+noise (+7 for a 0 bit, -7 for a 1 bit) with one column rotated, and its expected output is
+the sent message with every parity check satisfied and the applied slip states.
+``{COMMAND} --set one_slip`` writes its two files alone, as ``--set NAME``
+does for any other set.
 
 {chr(10).join(table)}
 """

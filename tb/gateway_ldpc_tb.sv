@@ -3,7 +3,7 @@
 
 module gateway_ldpc_tb;
 
-    localparam integer MAX_BEATS = 1024;
+    localparam integer MAX_BEATS = 8192;
     localparam integer MAX_CODEWORDS = 64;
     localparam integer WATCHDOG_IDLE_CYCLES = 12000;
     localparam integer WATCHDOG_TOTAL_CYCLES = 150000;
@@ -14,6 +14,10 @@ module gateway_ldpc_tb;
     localparam integer LONG_RESET_CYCLES = 64;
     localparam integer REFUSAL_LIMIT_CYCLES = 64;
     localparam integer DISCARD_LIMIT = 65535;
+    localparam integer COLUMNS = 40;
+    localparam integer DATA_BEATS = 32;
+    localparam integer OUTPUT_BEATS = 34;
+    localparam integer MAX_SLIP_CODEWORDS = 160;
 
     // Limits at 64 lanes, scaled by 64 / lanes
     localparam integer CODEWORD_CYCLES_LIMIT = 2450;
@@ -126,6 +130,9 @@ module gateway_ldpc_tb;
         end
         $finish;
     endtask
+
+    // Runs longer than the watchdog's total raise this limit
+    int total_cycle_limit = WATCHDOG_TOTAL_CYCLES;
 
     // Random streams
     // Input gaps and out_ready draw from separate xorshift states, so the two sides keep
@@ -361,6 +368,24 @@ module gateway_ldpc_tb;
         end
     endtask
 
+    // One-slip labels
+    // Each codeword's slipped column and state come from its expected status beats.
+    bit one_slip_labels = 1'b0;
+    int slip_codewords = 0;
+    int slipped_column [0:MAX_SLIP_CODEWORDS-1];
+    int slipped_state [0:MAX_SLIP_CODEWORDS-1];
+    bit codeword_wrong [0:MAX_SLIP_CODEWORDS-1];
+
+    task automatic report_slip_mismatch(input logic [67:0] beat, input logic [67:0] expected);
+        int codeword;
+
+        codeword = expected_index / OUTPUT_BEATS;
+        codeword_wrong[codeword] = 1'b1;
+        fail($sformatf("output beat %0d (codeword %0d beat %0d, column %0d state %0d) is %h, expected %h",
+                       expected_index, codeword, expected_index % OUTPUT_BEATS,
+                       slipped_column[codeword], slipped_state[codeword], beat, expected));
+    endtask
+
     task automatic accept_output(input logic [67:0] beat);
         logic [67:0] expected;
         logic [67:0] mask;
@@ -396,7 +421,11 @@ module gateway_ldpc_tb;
             mask[63:0] = ~REPLY_TIMING_MASK;
         end
         if ((beat & mask) !== (expected & mask)) begin
-            fail($sformatf("output beat %0d is %h, expected %h", expected_index, beat, expected));
+            if (one_slip_labels) begin
+                report_slip_mismatch(beat, expected);
+            end else begin
+                fail($sformatf("output beat %0d is %h, expected %h", expected_index, beat, expected));
+            end
         end
         if (beat[65:64] == 2'd2) begin
             check_reply(beat[63:0]);
@@ -486,7 +515,7 @@ module gateway_ldpc_tb;
 
         // Watchdog
         idle_cycles = transfer ? 0 : idle_cycles + 1;
-        if (idle_cycles > WATCHDOG_IDLE_CYCLES || cycle > WATCHDOG_TOTAL_CYCLES) begin
+        if (idle_cycles > WATCHDOG_IDLE_CYCLES || cycle > total_cycle_limit) begin
             fail($sformatf("watchdog: %0d cycles without a transfer, %0d of %0d output beats seen",
                            idle_cycles, expected_index, expected_count));
             finish_run();
@@ -772,6 +801,121 @@ module gateway_ldpc_tb;
         wait_cycles(50);
     endtask
 
+    // One-slip set against its own input
+    // Every LLR must be +7 or -7. The expected data beats must be the signs of the input
+    // LLRs, with the quadrant pairs (a, b) of the slipped column turned back by the state
+    // table, and the status beats must give that column alone, parity satisfied and no
+    // unsatisfied check. A set that fails here ends the run before anything is sent.
+    function automatic logic [1:0] sent_quadrant_bits(input logic [3:0] a, input logic [3:0] b, input int state);
+        case (state)
+            1: return {~a[3], b[3]};
+            2: return {~b[3], ~a[3]};
+            3: return {a[3], ~b[3]};
+            default: return {b[3], a[3]};
+        endcase
+    endfunction
+
+    task automatic label_one_slip_set();
+        int errors;
+        int slips;
+        int state;
+        logic [63:0] low;
+        logic [63:0] high;
+        logic [255:0] column_word;
+        logic [63:0] sent;
+        logic [3:0] llr;
+
+        errors = 0;
+        slip_codewords = expected_count / OUTPUT_BEATS;
+        if (slip_codewords == 0 || slip_codewords > MAX_SLIP_CODEWORDS || expected_count != slip_codewords * OUTPUT_BEATS
+            || input_count != slip_codewords * COLUMNS) begin
+            fail($sformatf("one_slip set: %0d input and %0d output beats do not make whole codewords", input_count, expected_count));
+            finish_run();
+        end
+
+        for (int k = 0; k < slip_codewords; k++) begin
+            codeword_wrong[k] = 1'b0;
+
+            // Status beats
+            low = expected_beats[OUTPUT_BEATS * k + DATA_BEATS][63:0];
+            high = expected_beats[OUTPUT_BEATS * k + DATA_BEATS + 1][63:0];
+            slips = 0;
+            for (int c = 0; c < COLUMNS; c++) begin
+                state = c < 32 ? int'(low[2 * c +: 2]) : int'(high[2 * c - 64 +: 2]);
+                if (state != 0) begin
+                    slips++;
+                    slipped_column[k] = c;
+                    slipped_state[k] = state;
+                end
+            end
+            if (slips != 1 || high[63:16] != 48'd1
+                || expected_beats[OUTPUT_BEATS * k + DATA_BEATS][67:64] != 4'h1
+                || expected_beats[OUTPUT_BEATS * k + DATA_BEATS + 1][67:64] != 4'h5) begin
+                fail($sformatf("one_slip set: codeword %0d has status beats %h %h", k,
+                               expected_beats[OUTPUT_BEATS * k + DATA_BEATS], expected_beats[OUTPUT_BEATS * k + DATA_BEATS + 1]));
+                errors++;
+                continue;
+            end
+
+            // LLRs and data beats
+            for (int c = 0; c < COLUMNS; c++) begin
+                if (input_beats[COLUMNS * k + c][257:256] != (c == 0 ? 2'd3 : 2'd0)) begin
+                    fail($sformatf("one_slip set: input beat %0d has type %0d", COLUMNS * k + c, input_beats[COLUMNS * k + c][257:256]));
+                    errors++;
+                end
+                column_word = input_beats[COLUMNS * k + c][255:0];
+                for (int e = 0; e < 64; e++) begin
+                    llr = column_word[4 * e +: 4];
+                    sent[e] = llr[3];
+                    if (llr != 4'h7 && llr != 4'h9) begin
+                        fail($sformatf("one_slip set: codeword %0d column %0d element %0d has LLR %0d", k, c, e, $signed(llr)));
+                        errors++;
+                        break;
+                    end
+                end
+                if (c == slipped_column[k]) begin
+                    for (int t = 0; t < 16; t++) begin
+                        sent[4 * t +: 2] = sent_quadrant_bits(column_word[16 * t +: 4], column_word[16 * t + 4 +: 4], slipped_state[k]);
+                    end
+                end
+                if (c < DATA_BEATS && expected_beats[OUTPUT_BEATS * k + c] !== {4'h0, sent}) begin
+                    fail($sformatf("one_slip set: codeword %0d (column %0d state %0d) expects %h at beat %0d, its input sent %h",
+                                   k, slipped_column[k], slipped_state[k], expected_beats[OUTPUT_BEATS * k + c], c, {4'h0, sent}));
+                    errors++;
+                end
+            end
+        end
+
+        if (errors > 0) begin
+            fail($sformatf("one_slip set: %0d errors, nothing sent", errors));
+            finish_run();
+        end
+        $display("one_slip set: %0d codewords, each with one slipped column, checked against its input", slip_codewords);
+        one_slip_labels = 1'b1;
+    endtask
+
+    task automatic report_one_slip();
+        int wrong;
+        string states;
+
+        wrong = 0;
+        for (int k = 0; k < slip_codewords; k++) begin
+            wrong += codeword_wrong[k];
+        end
+        $display("one_slip: %0d of %0d codewords wrong", wrong, slip_codewords);
+        for (int c = 0; c < COLUMNS; c++) begin
+            states = "";
+            for (int k = 0; k < slip_codewords; k++) begin
+                if (codeword_wrong[k] && slipped_column[k] == c) begin
+                    states = {states, $sformatf(" %0d", slipped_state[k])};
+                end
+            end
+            if (states != "") begin
+                $display("one_slip: column %0d wrong at state%s", c, states);
+            end
+        end
+    endtask
+
     // Workload figures
     task automatic report_workload();
         int lanes;
@@ -868,6 +1012,20 @@ module gateway_ldpc_tb;
                 ready_percent = 70;
                 reset_phase(1'b0);
                 reset_phase(1'b1);
+            end
+
+            // The set runs far past the watchdog's total, so the limit grows by two codeword
+            // spacings for each codeword, enough for 32 lanes.
+            "one_slip": begin
+                load_set("one_slip");
+                label_one_slip_set();
+                total_cycle_limit = WATCHDOG_TOTAL_CYCLES + 2 * CODEWORD_CYCLES_LIMIT * slip_codewords;
+                compare_enable = 1'b1;
+                send_beats(0, input_count);
+                wait_outputs(expected_count);
+                wait_cycles(200);
+                check_complete();
+                report_one_slip();
             end
 
             "workload": begin
