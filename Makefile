@@ -150,7 +150,10 @@ $(B)/views/%.sdc: $(B)/stamps/sdc_%.inputs
 # Timing models against the extracted layout at each corner, the hand-off SDC
 # of each mode against the mode's own constraints at SS, then the abstract's M7
 # bands. MODEL_EDIT names a script that filters a copy of each model first, and
-# SDC_EDIT a sed script for a copy of each SDC.
+# SDC_EDIT a sed script for a copy of each SDC. A grade's period and budgets
+# are left out of the check's environment, so that each SDC is read as the top
+# will read it.
+MODEL_CHECK_UNSET = $(foreach setting,$(GRADE_SDC_VARS),$(firstword $(subst =, ,$(setting))))
 MODEL_EDIT ?=
 SDC_EDIT ?=
 ABSTRACT_LEF ?= $(B)/views/$(DESIGN).lef
@@ -166,7 +169,7 @@ views-check: $(VIEWS)
 	@for mode in $(if $(SDC_EDIT),$(VIEW_MODES)); do \
 		sed -f $(SDC_EDIT) $(B)/views/$$mode.sdc > $(MODEL_CHECK_DIR)/$$mode.sdc || { echo "views check: FAIL, $(SDC_EDIT) wrote no SDC"; exit 1; }; \
 	done
-	@failed=0; for run in $(MODEL_CHECK_RUNS); do \
+	@unset $(MODEL_CHECK_UNSET); failed=0; for run in $(MODEL_CHECK_RUNS); do \
 		set -- $$(echo $$run | tr - ' '); \
 		log=$(LOGS)/views_check_$$run.log; \
 		CHECK_CORNER=$$1 CHECK_SIDE=$$2 CHECK_MODE=$$3 CHECK_DIR=$(MODEL_CHECK_DIR) \

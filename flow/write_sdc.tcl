@@ -1,4 +1,4 @@
-# Hand-off constraints of one mode, with the port budgets as plain numbers
+# Hand-off constraints of one mode, with the period and port budgets as plain numbers
 
 source flow/views.tcl
 
@@ -131,15 +131,61 @@ foreach corner {SS TT FF} {
     close $handle
 }
 
+# Variable references of a line, resolved
+# A global is one of the period and budgets that the mode's file takes from a
+# speed grade, and it gets the value that the timer read above. A local gets
+# the command that set it.
+proc resolve_variables {line locals} {
+    while {[regexp -indices {\$(::)?(\w+)} $line span global name]} {
+        set name [string range $line {*}$name]
+        if {[lindex $global 0] >= 0} {
+            if {![info exists ::$name] || ![string is double -strict [set ::$name]]} {
+                error "\$::$name holds no number"
+            }
+            set value [set ::$name]
+        } elseif {[dict exists $locals $name]} {
+            set value [dict get $locals $name]
+        } else {
+            error "\$$name is not set in the mode's file"
+        }
+        set line [string replace $line {*}$span $value]
+    }
+    return $line
+}
+
 # Standalone text
-# The mode's file is copied line by line. The helper's lines give way to a
-# note of the clock arrival, and each port delay line takes its number.
+# The mode's file is copied command by command. The helper's lines give way to
+# a note of the clock arrival, and each port delay line takes its number. The
+# block that picks the period and budgets is left out with its comments, and so
+# is each line that sets a variable, whose references take the value instead.
 set handle [open constraints/$mode.sdc]
 set lines [split [string trimright [read $handle] \n] \n]
 close $handle
 set text {}
+set comments {}
+set locals {}
 set index 0
+set statement ""
 foreach line $lines {
+    if {$statement eq "" && [regexp {^\s*#} $line]} {
+        lappend comments $line
+        continue
+    }
+    append statement $line
+    if {![info complete $statement]} {
+        append statement \n
+        continue
+    }
+    set line $statement
+    set statement ""
+
+    if {[regexp {^\s*foreach\s} $line]} {
+        set comments {}
+        continue
+    }
+    lappend text {*}$comments
+    set comments {}
+
     if {[regexp {^\s*source\s+\S*sdc\.tcl\s*$} $line]} {
         dict for {name times} $references {
             lappend text "# The numbers were resolved at SS against the clock arrival at register"
@@ -156,6 +202,10 @@ foreach line $lines {
     if {[regexp {at_mean_arrival} $line]} {
         continue
     }
+    if {[regexp {^\s*set\s+(\w+)\s+(.+)$} $line -> name value]} {
+        dict set locals $name [resolve_variables $value $locals]
+        continue
+    }
     if {[regexp {^(\s*)(set_(?:input|output)_delay)\s+\{\*\}\$outside\s+-(max|min)\s+\S+\s+(.+)$} $line -> indent command side objects]} {
         if {$index >= [llength $resolved]} {
             error "more port delay lines than calls in constraints/$mode.sdc"
@@ -164,6 +214,7 @@ foreach line $lines {
         if {$called_command ne $command || $called_side ne $side} {
             error "constraints/$mode.sdc: line '$line' does not match call $index ($called_command -$called_side)"
         }
+        set objects [resolve_variables $objects $locals]
         lassign [lindex $ranked 0] count value
         lappend text "$indent$command -clock $clock -$side $value $objects"
         foreach group [lrange $ranked 1 end] {
@@ -173,15 +224,31 @@ foreach line $lines {
         incr index
         continue
     }
-    lappend text $line
+    lappend text [resolve_variables $line $locals]
+}
+lappend text {*}$comments
+if {$statement ne ""} {
+    error "constraints/$mode.sdc ends inside a command"
 }
 if {$index != [llength $resolved]} {
     error "constraints/$mode.sdc: $index port delay lines for [llength $resolved] calls"
 }
-set text [join $text \n]
-foreach word {$outside /opt/signoff at_mean_arrival mean_clock_arrival -reference_pin} {
+set text [regsub -all {\n{3,}} [join $text \n] \n\n]
+
+# Check of the text
+# Every line must be a plain constraint or a comment, so that a reader's own
+# variables or environment cannot change a number.
+foreach word {/opt/signoff at_mean_arrival mean_clock_arrival -reference_pin} {
     if {[string first $word $text] >= 0} {
         error "standalone $mode.sdc still holds $word"
+    }
+}
+set number 0
+foreach line [split $text \n] {
+    incr number
+    if {[regexp {^\s*#} $line]} continue
+    if {[string first "\$" $line] >= 0 || [regexp {^\s*(set|foreach|if|for|while|proc|source)\s} $line]} {
+        error "standalone $mode.sdc line $number is not a plain constraint: [string trim $line]"
     }
 }
 set handle [open $views/$mode.sdc w]
