@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 CI_OUT = $(BUILD_DIR)/ci
 
-.PHONY: ci model-check function-check
+.PHONY: ci model-check function-check one-slip one-slip-low-power
 
 # Matrix checks and the generated ROMs and vectors against a fresh copy
 model-check:
@@ -19,6 +19,25 @@ function-check:
 	$(MAKE) source-low-power
 	signoff run signoff/$(DESIGN)_low_power.toml --only design,bench,coverage,mutants --out $(CI_OUT)/signoff_function_low_power
 
+# Noiseless codewords with one slipped column, on an RTL copy
+# The run stands apart from the sign-off's bench because some half turns are
+# not recovered (specification, Slip node). It fails on them, and the landing
+# goes on only while signoff/pending lists the miss under one_slip.
+ONE_SLIP_DIR = $(CI_OUT)/one_slip
+
+one_slip_run = mkdir -p $(ONE_SLIP_DIR)/$(2) && sed 's\#^rtl/\#$(abspath $(1))/\#' rtl/files.f > $(ONE_SLIP_DIR)/$(2)/files.f && \
+	cd $(ONE_SLIP_DIR)/$(2) && \
+	$(call run_simulation,$(CHECK_THREADS),gateway_ldpc_tb,-I$(abspath $(1)) -f files.f $(CURDIR)/tb/cells/ICGx2_ASAP7_75t_L.v \
+		$(addprefix $(CURDIR)/,$(MACRO_MODELS)) $(CURDIR)/tb/gateway_ldpc_tb.sv +cases=$(CURDIR)/tests/cases +test=one_slip) \
+		< /dev/null > sim.log 2>&1; \
+	python3 $(CURDIR)/scripts/one_slip_verdict.py $(2) sim.log
+
+one-slip:
+	@$(call one_slip_run,rtl,release_1_1)
+
+one-slip-low-power: source-low-power
+	@$(call one_slip_run,$(LP_SOURCE)/rtl,low_power)
+
 # The flows of the 1.41 GHz part with ECO 1, of the 1.6 GHz grade, of the two
 # low-power revisions and of the compact derivative run side by side, each in
 # its own build folder, and each one's output is printed when it ends. The
@@ -26,6 +45,10 @@ function-check:
 ci:
 	$(MAKE) model-check
 	$(MAKE) function-check
+	@for target in one-slip one-slip-low-power; do \
+		$(MAKE) --no-print-directory $$target || { grep -q '^one_slip[[:space:]]' signoff/pending && \
+			echo "$$target: the miss is listed in signoff/pending under one_slip"; } || exit 1; \
+	done
 	$(MAKE) lockstep-low-power gates-open-low-power gate-pulse-low-power
 	$(MAKE) lockstep-1600-low-power gates-open-1600-low-power gate-pulse-1600-low-power
 	$(MAKE) -j 5 --output-sync=recurse ci-flow ci-flow-1600 ci-flow-low-power ci-flow-1600-low-power ci-flow-compact

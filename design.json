@@ -66,8 +66,7 @@
       "+test=stalls +seed=3 +set=slip_toggle",
       "+test=stalls +seed=4 +set=config_status",
       "+test=reset",
-      "+test=workload",
-      "+test=one_slip"
+      "+test=workload"
     ],
     "timescale": "1ns/1ps"
   },

@@ -78,11 +78,11 @@ For each check (lane r) of layer l, with the layer's edges j = 0 to 19 in read o
 2. ``Q_j`` is ``P_j - R_old_j`` clipped to -31 to 31, stored as sign ``(P_j - R_old_j) < 0`` and magnitude ``min(|P_j - R_old_j|, 31)``. The sign ``q_j`` is stored as the new edge sign.
 3. Running minimum over j in read order, starting from min1 = min2 = 31, index = 0, sign product = 0: if ``|Q_j| < min1`` then min2 = min1, min1 = ``|Q_j|``, index = j; else if ``|Q_j| < min2`` then min2 = ``|Q_j|``. The sign product is the XOR of all ``q_j``. Ties keep the earlier index.
 4. ``R_new_j``: magnitude ``min(max((j == index ? min2 : min1) - 2, 0), 15)``, sign ``sign_product XOR q_j``.
-5. ``P_new_j = sat7(Q_j + R_new_j)`` (both as signed values), written back to ``P[c_j][(r + s_j) mod 64]``.
+5. ``P_new_j = Q'_j + R_new_j`` (both as signed values), written back to ``P[c_j][(r + s_j) mod 64]``, where ``Q'_j`` is ``Q_j`` except that a magnitude of 31 counts as 48. The sum lies within -63 to 63.
 
 The final state (min1, min2, index, sign product) and the 20 edge signs are stored for the layer's next iteration.
 
-The limit of 15 on a check message is ours. With the full range of 29, a converged posterior reaches 60, and Q, which saturates at 31, can no longer hold what the other checks of the column gave. One weak check then drags its columns down, the loss spreads, and the word decays toward its complement, which is also a codeword because every check has even weight. In the model, 27 of 40 clean codewords at an Es/N0 of 13 dB failed that way, against 8 with the limit, and any limit from 11 to 23 behaved alike. In layers 6 and 7, the posterior word of each column passes through the slip node between step 5 and the write.
+The limit of 15 on a check message and the value 48 in step 5 are ours. Q saturates at 31, so it cannot hold what the other checks of a converged column gave. Were ``P_new`` formed from the saturated Q itself, a column at its limit would lose the difference at every layer whose old message is larger than the last new one. One weak check then drags its columns down, the loss spreads, and the word decays toward its complement, which is also a codeword because every check has even weight. The limit of 15 bounds that loss. The value 48 is what ``P - R_old`` is once the posterior has reached 63 and the check gives its full 15, so a saturated Q puts the posterior back at its limit when the check agrees, and a column keeps its level from layer to layer. Without the limit, 27 of 40 clean codewords at an Es/N0 of 13 dB failed in the model, against 8 with it. Without the value 48, a single column slipped by a quarter turn in an otherwise noiseless codeword set the decay off in 86 of 320 codewords. In layers 6 and 7, the posterior word of each column passes through the slip node between step 5 and the write.
 
 Posterior initialization and hard decision
 ------------------------------------------
@@ -119,8 +119,8 @@ The node runs for column c at the write-back of its slip layer (layer 6 for odd 
 Then for each state s:
 
 3. ``ev(s) = sum over the 32 quadrant bits of (|E + Lam_s| >> 1)``, at most 1,280.
-4. ``nb(s) = sum over existing neighbours n of max_s'(Bp_n(s') - penalty * d(s, s'))``, where ``d`` is the distance around the circle (0, 1 or 2 quarter turns).
-5. ``raw(s) = ev(s) + nb(s)``, exact (at most 14 bits).
+4. ``nb(s) = sum over existing neighbours n of max_s'(Bp_n(s') - penalty * d(s, s'))``, where ``d`` is the distance around the circle (0, 1 or 2 quarter turns). In iterations 0 to 2, ``nb(2)`` is -2048 instead.
+5. ``raw(s) = (ev(s) + nb(s)) >> 2``, within -512 to 320.
 6. ``B_c(s) = max(raw(s) - max_s' raw(s'), -2048)``, so the best state is 0.
 
 Finally, for each quadrant bit:

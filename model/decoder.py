@@ -5,10 +5,13 @@ from dataclasses import dataclass
 import numpy as np
 
 from . import matrix
-from .fixed import MAGNITUDE_MAX, check_message, halve, sat, to_sign_magnitude
+from .fixed import MAGNITUDE_MAX, SATURATED_Q, check_message, halve, sat, to_sign_magnitude
 
 POSTERIOR_BITS = 7
 BELIEF_FLOOR = -2048
+BELIEF_SHIFT = 2
+HALF_TURN_ITERATION = 3
+BARRED_HALF_TURN_TERM = -2048
 DEFAULT_PENALTY = 32
 STATES = 4
 LANES = np.arange(matrix.SIZE)
@@ -64,7 +67,7 @@ def neighbour_terms(previous, column, penalty):
     return terms
 
 
-def slip_node(posterior_word, llr_column, previous, column, penalty):
+def slip_node(posterior_word, llr_column, previous, column, penalty, iteration):
     """Posterior word to write back and the column's new belief."""
     lam = rotated_llrs(llr_column)
     quadrant = np.stack([posterior_word[:, 0::4], posterior_word[:, 1::4]], axis=-1)
@@ -72,8 +75,14 @@ def slip_node(posterior_word, llr_column, previous, column, penalty):
     effective_old = marginalize(previous[:, column], lam)
     evidence = sat(quadrant - effective_old, POSTERIOR_BITS)
 
+    # A half-turned column gives the columns that share its checks the same evidence as its
+    # own, so no column takes a half turn before the word has settled.
+    terms = neighbour_terms(previous, column, penalty)
+    if iteration < HALF_TURN_ITERATION:
+        terms[:, 2] = BARRED_HALF_TURN_TERM
+
     agreement = halve(np.abs(evidence[:, None] + lam)).sum(axis=(2, 3))
-    raw = agreement + neighbour_terms(previous, column, penalty)
+    raw = (agreement + terms) >> BELIEF_SHIFT
     belief = np.maximum(raw - raw.max(axis=1, keepdims=True), BELIEF_FLOOR)
 
     effective_new = marginalize(belief, lam)
@@ -145,7 +154,10 @@ def layer_update(posterior, state, layer, first_iteration):
     words = {}
     for slot, column in enumerate(columns):
         state.edge[layer][:, slot] = signs[slot]
-        q = np.where(signs[slot], -magnitudes[slot], magnitudes[slot])
+        # A saturated Q is written back as 48, where P - R_old stands once the posterior
+        # has reached its limit.
+        held = np.where(magnitudes[slot] == MAGNITUDE_MAX, SATURATED_Q, magnitudes[slot])
+        q = np.where(signs[slot], -held, held)
         r = check_message(min1, min2, index, product, slot, signs[slot])
         word = np.zeros((count, matrix.SIZE), dtype=np.int64)
         word[:, (LANES + shift[layer][column]) % matrix.SIZE] = sat(q + r, POSTERIOR_BITS)
@@ -178,7 +190,8 @@ def decode(llr, penalty=DEFAULT_PENALTY, slip_enable=True, iterations=matrix.ITE
             words = layer_update(posterior, state, layer, iteration == 0)
             for column, word in words.items():
                 if slip_layer(column) == layer:
-                    written, belief = slip_node(word, llr[:, column], previous, column, penalty)
+                    written, belief = slip_node(word, llr[:, column], previous, column, penalty,
+                                                iteration)
                     word = np.where(slip_enable[:, None], written, word)
                     current[:, column] = np.where(slip_enable[:, None], belief, current[:, column])
                 posterior[:, column] = word

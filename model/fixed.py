@@ -10,6 +10,9 @@ OFFSET = 2
 # other checks gave, and a converged word decays toward its complement.
 CHECK_MAGNITUDE_MAX = 15
 
+# Write-back value of a saturated Q: a posterior at its limit of 63 less a full check message
+SATURATED_Q = 48
+
 
 def sat(value, bits):
     low = -(1 << (bits - 1))

@@ -1,8 +1,9 @@
 // One check-node lane of the layered offset min-sum update.
-// On the read side it forms R_old from the stored state of the layer, Q = sat6(P - R_old),
-// and the running minimum of |Q| as a one-cycle recurrence. On the write-back side it forms
-// R_new from the layer's final state and P_new = Q + R_new for each slot in write order.
-// The next layer's stored state is prefetched word by word while the current layer reads.
+// On the read side it forms R_old from the stored state of the layer, Q = P - R_old clipped
+// to -31 to 31, and the running minimum of |Q| as a one-cycle recurrence. On the write-back
+// side it forms R_new from the layer's final state and P_new = Q + R_new for each slot in
+// write order, with a saturated Q taken as 48. The next layer's stored state is prefetched
+// word by word while the current layer reads.
 module ldpc_check_lane (
     input  wire        clk,
 
@@ -91,7 +92,7 @@ module ldpc_check_lane (
         old_value <= old_zero ? 7'd0 : old_signed;
     end
 
-    // Q = sat6(P - R_old) in sign and magnitude
+    // Q = P - R_old in sign and magnitude, clipped to 31
     wire [7:0] difference = {posterior[6], posterior} - {old_value[6], old_value};
     wire       difference_negative = difference[7];
     wire [7:0] difference_magnitude = difference_negative ? -difference : difference;
@@ -148,10 +149,14 @@ module ldpc_check_lane (
     end
 
     // P_new = Q + R_new
-    // |Q| <= 31 and |R_new| <= 15, so the 7-bit sum never needs saturation.
+    // A saturated Q stands for 48, where P - R_old lies once the posterior has reached its
+    // limit, so that a converged bit keeps its level instead of losing what Q could not hold.
+    // |Q| <= 48 and |R_new| <= 15, so the 7-bit sum never needs saturation.
     wire       delayed_negative = delayed_q[5];
+    wire       delayed_saturated = &delayed_q[4:0];
+    wire [5:0] held_magnitude = delayed_saturated ? 6'd48 : {1'b0, delayed_q[4:0]};
     wire       new_negative = new_sign_product ^ delayed_negative;
-    wire [6:0] q_signed = delayed_negative ? -{2'b00, delayed_q[4:0]} : {2'b00, delayed_q[4:0]};
+    wire [6:0] q_signed = delayed_negative ? -{1'b0, held_magnitude} : {1'b0, held_magnitude};
     wire [6:0] r_signed = new_negative ? -{3'b000, new_magnitude} : {3'b000, new_magnitude};
 
     always @(posedge clk) begin

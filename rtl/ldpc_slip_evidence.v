@@ -2,9 +2,12 @@
 // For every state and quadrant bit, |E + Lam_s| >> 1 is formed as a magnitude and a
 // correction bit, so no carry-propagate step follows the absolute value, and groups of four
 // are added at once. The second stage adds the eight group sums of each state and the two
-// neighbour terms, which gives the raw metric of each state.
+// neighbour terms, which gives the raw metric of each state. In iterations 0 to 2 the
+// neighbour sum of the half turn is -2048 instead, so that no column takes a half turn
+// before the word has settled.
 module ldpc_slip_evidence (
     input  wire         clk,
+    input  wire         half_turn_barred,
     input  wire [223:0] error,
     input  wire [127:0] llr,
     input  wire [43:0]  previous_term,
@@ -73,10 +76,14 @@ module ldpc_slip_evidence (
             reg signed [11:0]  neighbour_sum;
 
             always @(posedge clk) begin
-                neighbour_sum <= previous + next;
+                if (s == 2 && half_turn_barred) begin
+                    neighbour_sum <= -12'sd2048;
+                end else begin
+                    neighbour_sum <= previous + next;
+                end
             end
 
-            // Raw metric, -1,020 to 1,280
+            // Raw metric, -2,048 to 1,280
             wire signed [11:0] group_0 = {4'b0000, group_sum[7:0]};
             wire signed [11:0] group_1 = {4'b0000, group_sum[15:8]};
             wire signed [11:0] group_2 = {4'b0000, group_sum[23:16]};

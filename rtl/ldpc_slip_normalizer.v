@@ -1,11 +1,16 @@
 // Normalization of the raw slip metrics into the column's new belief, one pipeline stage.
-// All twelve ordered differences of the raw metrics are formed at once. Their signs pick
+// The raw metrics are divided by four first, rounding toward minus infinity, which keeps a
+// belief soft while the evidence of a column's 32 quadrant bits still comes from a few
+// slipped columns. All twelve ordered differences are then formed at once. Their signs pick
 // the best state, lowest index on a tie, and each state's belief is its difference to the
 // best one, floored at -2048. The same differences limited to six bits, and the beliefs
 // floored at -16, are handed to the marginalizer.
 module ldpc_slip_normalizer (
     input  wire         clk,
+    // Bits 1:0 of each metric drop out of the division
+    // verilator lint_off UNUSEDSIGNAL
     input  wire [47:0]  raw,
+    // verilator lint_on UNUSEDSIGNAL
     output reg  [47:0]  belief,
     output reg  [19:0]  near_belief,
     output reg  [287:0] difference_copy
@@ -25,8 +30,8 @@ module ldpc_slip_normalizer (
                 if (i != j) begin : g_pair
                     localparam integer P = 3 * i + ((j > i) ? j - 1 : j);
 
-                    wire signed [11:0] raw_i = raw[12*i+11:12*i];
-                    wire signed [11:0] raw_j = raw[12*j+11:12*j];
+                    wire signed [11:0] raw_i = {{2{raw[12*i+11]}}, raw[12*i+11:12*i+2]};
+                    wire signed [11:0] raw_j = {{2{raw[12*j+11]}}, raw[12*j+11:12*j+2]};
                     wire signed [12:0] pair = raw_i - raw_j;
                     wire               fits = (pair[12:5] == 8'h00) || (pair[12:5] == 8'hff);
 

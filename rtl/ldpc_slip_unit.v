@@ -156,10 +156,25 @@ module ldpc_slip_unit (
         end
     end
 
+    // Iterations 0 to 2 hold the first 120 slip words of a codeword
+    localparam [6:0] EARLY_WORDS = 7'd120;
+
+    reg [6:0] lead_count;
+    wire      early_lead = (lead_count < EARLY_WORDS);
+
+    always @(posedge clk) begin
+        if (reset || codeword_start) begin
+            lead_count <= 7'd0;
+        end else if (lead_valid && early_lead) begin
+            lead_count <= lead_count + 7'd1;
+        end
+    end
+
     // Lead capture, quadrant LLRs at 8t and 8t + 4, then lead ranks 1 to 9
     wire [127:0] lead_quadrant_llr;
     reg [1279:0] llr_pipe;
     reg [71:0]   column_pipe;
+    reg [5:0]    early_pipe;
 
     genvar t;
     genvar q;
@@ -172,6 +187,7 @@ module ldpc_slip_unit (
     always @(posedge slip_clk) begin
         llr_pipe <= {llr_pipe[1151:0], lead_quadrant_llr};
         column_pipe <= {column_pipe[65:0], lead_column};
+        early_pipe <= {early_pipe[4:0], early_lead};
     end
 
     // Previous beliefs, lead rank 1; bits 63:48 of a belief word are 0
@@ -282,12 +298,13 @@ module ldpc_slip_unit (
     wire [47:0] raw;
 
     ldpc_slip_evidence u_evidence (
-        .clk           (slip_clk),
-        .error         (stage_2_error),
-        .llr           (llr_pipe[128*5 +: 128]),
-        .previous_term (previous_term),
-        .next_term     (next_term),
-        .raw           (raw)
+        .clk              (slip_clk),
+        .half_turn_barred (early_pipe[5]),
+        .error            (stage_2_error),
+        .llr              (llr_pipe[128*5 +: 128]),
+        .previous_term    (previous_term),
+        .next_term        (next_term),
+        .raw              (raw)
     );
 
     // New belief, word rank 5

@@ -36,12 +36,7 @@ reason = "the slot address stays below 20, so the 96 unused codes of the 8 x 32 
 [[coverage.exclude]]
 module = "ldpc_slip_normalizer"
 text = ["below_floor ? 12'h800"]
-reason = "a new belief lies at most 1,532 below the best state (512 from the evidence sums, 2 x 510 from the neighbour terms at penalty 255), so the floor of -2,048 is never reached"
-
-[[coverage.exclude]]
-module = "ldpc_slip_unit"
-text = ["(error_sum[7:6] == 2'b01) ? 7'h3f", "(error_sum[7:6] == 2'b10) ? 7'h40"]
-reason = "P_new is at most 46 in magnitude (31 + 15) and Leff_old at most 16, so E = P_new - Leff_old always fits in 7 bits"
+reason = "the raw metrics lie within -512 to 320 after the division by four, so a new belief lies at most 832 below the best state and the floor of -2,048 is never reached"
 
 [[coverage.exclude]]
 module = "ldpc_slip_unit"
