@@ -306,7 +306,7 @@ ports                                                                  direction
 
 ``in_ready`` is driven by a register and ``out_ready`` goes only to registers. ``out_data`` passes a multiplexer after its registers.
 
-The handed-over SDC files stand alone. They give the clock, the derates, the case setting of ``scan_en`` in ``func``, the driving cell and load, and every port delay as a number relative to the clock at the pin: the budget plus the clock arrival at one register near the mean at SS, early or late as each check takes it. A comment in each file names that register, its arrivals and the mean latency of each corner. The numbers are for SS. At TT or FF every delay moves by the change in latency from SS, 73.2 ps and 114.6 ps earlier. Output delays also carry the timer's clock reconvergence credit against that register, so a few scan outputs have numbers of their own. ``make eco-views-check`` reads them on the final database at SS and holds every port's setup and hold slack to the project's own constraints within 3 ps. The project's own ``constraints/`` compute the same budgets with a helper of the sign-off installation, and they are not handed over. The 1.6 GHz grade's SDC files are written the same way from its own database (``build/g1600/views/``), with its budgets; at TT and FF its delays move by 74.1 ps and 116.3 ps earlier, and ``make views-check-1600`` holds them and its models to its layout.
+The handed-over SDC files stand alone. They give the clock, the derates, the case setting of ``scan_en`` in ``func``, the driving cell and load, and every port delay as a number relative to the clock at the pin: the budget plus the clock arrival at one register near the mean at SS, early or late as each check takes it. A comment in each file names that register, its arrivals and the mean latency of each corner. The numbers are for SS. At TT or FF every delay moves by the change in latency from SS, 73.2 ps and 114.6 ps earlier. Output delays also carry the timer's clock reconvergence credit against that register, so a few scan outputs have numbers of their own. ``make eco-views-check`` reads them on the final database at SS and holds every port's setup and hold slack to the project's own constraints within 0.01 ps. The project's own ``constraints/`` compute the same budgets with a helper of the sign-off installation, and they are not handed over. The 1.6 GHz grade's SDC files are written the same way from its own database (``build/g1600/views/``), with its budgets; at TT and FF its delays move by 74.1 ps and 116.3 ps earlier, and ``make views-check-1600`` holds them and its models to its layout.
 
 Scan
 ----
@@ -352,7 +352,7 @@ The engine takes a codeword every 2,109 cycles at 64 lanes, 1.495 us at 709 ps. 
 Known limits
 ------------
 
-- Slip recovery. The slip node recovers codewords in which a few columns slip. With transient slips of one to three columns it still lost 11.8% of 2,000 codewords at 15 dB and 20.6% at 17 dB, mostly from half turns (run M02), and it cannot recover a codeword in which most columns are slipped (run M01).
+- Slip recovery. The slip node recovers codewords in which a few columns slip. Of noiseless codewords with one slipped column, it recovered every quarter turn (320 of 320) and 153 of 160 half turns in the model (run M03). A half turn of column 20 cannot be told from one of column 22 under another message, because the quadrant bits of the two columns together form a codeword, so the engine may return the other message with a clean parity check. With transient slips of one to three columns it lost 6.7% of 2,000 codewords at 15 dB and 7.0% at 17 dB (run M03), and it cannot recover a codeword in which most columns are slipped (run M01).
 - Equivalence. The routed netlist is proved equal to the RTL only from power-ups in which every register copy of placement holds its original's value. Five copies behind the slip clock gate can keep a different power-up value until the gate first opens, and such power-ups are outside the proof.
 - DRC. Sign-off's DRC deck judged 76 of the die's 378 windows of 10 um in run 022. The windows outside that draw were not judged.
 - The views have not been read by a top-level flow.

@@ -130,6 +130,10 @@ Finally, for each quadrant bit:
 
 ``B_c`` is stored for the next iteration, in which it serves as ``Bp_c`` and as a neighbour belief. Neighbour beliefs are always those of the previous iteration, so the result does not depend on the order of updates within an iteration or on stalls.
 
+Half turns wait until iteration 3. A half turn inverts all 32 quadrant bits of a column at full strength, and the columns that share its checks get messages against their own channel LLRs on the same bits. In a noiseless codeword such a column has exactly the evidence of the slipped one, mirrored, so in iteration 0 the node cannot tell them apart, and healthy columns used to turn with the slipped one. By iteration 3 the checks have corrected most of the slipped column's bits and its evidence stands out. The division by four in step 5 keeps a belief soft. The 32 evidence terms of a column come largely from the same few slipped columns, so their sum overstates how sure the column is, and a soft belief leaves a doubtful quadrant bit near 0 instead of turning it fully.
+
+Some half turns cannot be recovered. The quadrant bits of columns 20 and 22 together form a codeword, so a half turn of column 20 gives the same channel LLRs as a half turn of column 22 under another message, and no decoder can tell the two apart. The node may then return the other message with a clean parity check. A half turn of column 21 reads the same as one of columns 20 to 22, and the node takes column 21 alone. A few half turns of other columns end with a wrong word too (run M03). A quarter turn has no such twin, since every other reading of its LLRs needs a second slipped column.
+
 With slip disabled for a codeword, the node passes ``P_new`` unchanged and stores nothing, and every slip estimate of that codeword reads 0.
 
 The *slip estimate* of a column is the lowest s with ``B_c(s) = 0`` in its final belief (iteration 11).
@@ -182,7 +186,7 @@ edge-sign word             bit r is lane r's stored edge sign
 Codeword transitions
 --------------------
 
-Between two codewords the engine reads the finished posterior column by column for the output (hard decisions, the syndrome and the slip estimates), and initializes the posterior of the next codeword from its channel LLRs. Column c is read out before it is initialized. The slip estimates are copied into the output packer during this read-out, well before the next codeword's first slip write, and the next read-out waits until the packer has sent them.
+Between two codewords the engine reads the finished posterior column by column for the output (hard decisions, the syndrome and the slip estimates), and initializes the posterior of the next codeword from its channel LLRs. Column c is read out before it is initialized. The slip estimates are copied into the output packer during this read-out, well before the next codeword's first slip write, and the next read-out waits until the parity beat of the codeword before is queued in the packer's FIFO.
 
 Pipeline
 --------
