@@ -7,6 +7,9 @@ module ldpc_slip_unit_tb;
     localparam integer SLIP_CYCLES = 9;
     localparam integer ESTIMATE_CYCLES = 4;
     localparam integer COLUMNS = 40;
+    localparam integer BARRED_LEADS = 120;
+    localparam integer BARRED_TERM = -2048;
+    localparam integer BELIEF_SHIFT = 2;
     localparam logic [47:0] INITIAL_BELIEF = {12'h800, 12'h800, 12'h800, 12'h000};
 
     logic         clk = 1'b0;
@@ -219,11 +222,13 @@ module ldpc_slip_unit_tb;
             input  int           has_previous,
             input  int           has_next,
             input  int           weight,
+            input  int           barred,
             output logic [47:0]  belief
         );
             int error [32];
             int evidence [4];
             int raw [4];
+            int neighbours;
             int best;
             logic [447:0] written;
 
@@ -244,7 +249,7 @@ module ldpc_slip_unit_tb;
                         evidence[s] += ((x < 0) ? -x : x) >> 1;
                     end
                 end
-                raw[s] = evidence[s];
+                neighbours = 0;
                 for (int n = 0; n < 2; n++) begin
                     logic [47:0] other;
                     int term;
@@ -256,9 +261,13 @@ module ldpc_slip_unit_tb;
                                 term = belief_of(other, r) - weight * distance(s, r);
                             end
                         end
-                        raw[s] += term;
+                        neighbours += term;
                     end
                 end
+                if (s == 2 && barred != 0) begin
+                    neighbours = BARRED_TERM;
+                end
+                raw[s] = (evidence[s] + neighbours) >>> BELIEF_SHIFT;
             end
 
             // Step 6
@@ -320,6 +329,7 @@ module ldpc_slip_unit_tb;
     logic        memory_written [COLUMNS];
     int          reference_penalty;
     int          reference_slip;
+    int          leads_since_start = 0;
 
     // Checks against expected queues
     int unsigned cycle = 0;
@@ -329,6 +339,10 @@ module ldpc_slip_unit_tb;
     int          close_old = 0;
     int          close_new = 0;
     int          model_cases = 0;
+    int          barred_words = 0;
+    int          free_words = 0;
+    int          barred_model_cases = 0;
+    int          free_model_cases = 0;
 
     typedef struct {
         int unsigned  due;
@@ -433,6 +447,7 @@ module ldpc_slip_unit_tb;
         slip_enable = enable[0];
         penalty = weight[7:0];
         reference_slip = enable;
+        leads_since_start = 0;
         reference_penalty = weight;
         for (int c = 0; c < COLUMNS; c++) begin
             previous_beliefs[c] = INITIAL_BELIEF;
@@ -455,6 +470,7 @@ module ldpc_slip_unit_tb;
     // A reset step above -1 raises reset at that step and leaves the pass unfinished.
     task automatic drive_pass(input int gap_chance, input int reset_step);
         int lead_cycle [COLUMNS];
+        int lead_number [COLUMNS];
         int now;
         int last;
 
@@ -479,26 +495,37 @@ module ldpc_slip_unit_tb;
                     lead_valid = 1'b1;
                     lead_column = c[5:0];
                     lead_llr = pass_llr[i];
+                    lead_number[i] = leads_since_start;
+                    leads_since_start++;
                 end
                 if (lead_cycle[i] + SLIP_LEAD == step) begin
                     result_entry entry;
                     logic [47:0] belief;
+                    int barred;
                     word_valid = 1'b1;
                     word_posterior = pass_posterior[i];
                     entry.due = cycle + SLIP_CYCLES;
                     entry.column = c;
+                    // The unit counts leads from the codeword start and bars the half turn
+                    // for the first 120, which are iterations 0 to 2 in the engine.
+                    barred = (lead_number[i] < BARRED_LEADS) ? 1 : 0;
                     if (reference_slip != 0) begin
                         entry.posterior = slip_reference::slip_node(pass_posterior[i], pass_llr[i], previous_beliefs[c],
                                                                    (c > 0) ? previous_beliefs[c-1] : 48'd0,
                                                                    (c < COLUMNS - 1) ? previous_beliefs[c+1] : 48'd0,
                                                                    (c > 0) ? 1 : 0, (c < COLUMNS - 1) ? 1 : 0,
-                                                                   reference_penalty, belief);
+                                                                   reference_penalty, barred, belief);
                         if (pass_from_model != 0 && (entry.posterior !== pass_written[i] || belief !== pass_belief[i])) begin
                             $error("column %0d: the bench reference differs from the model", c);
                             errors++;
                         end
                         memory_beliefs[c] = belief;
                         memory_written[c] = 1'b1;
+                        if (barred != 0) begin
+                            barred_words++;
+                        end else begin
+                            free_words++;
+                        end
                         if (slip_reference::close_states(previous_beliefs[c]) >= 2) begin
                             close_old++;
                         end
@@ -512,6 +539,11 @@ module ldpc_slip_unit_tb;
                         entry.posterior = pass_written[i];
                         memory_beliefs[c] = pass_belief[i];
                         model_cases++;
+                        if (barred != 0) begin
+                            barred_model_cases++;
+                        end else begin
+                            free_model_cases++;
+                        end
                     end
                     expected_results.push_back(entry);
                 end
@@ -613,6 +645,8 @@ module ldpc_slip_unit_tb;
 
     task automatic run_vectors(input string path);
         int line;
+        logic [47:0] batch_beliefs [COLUMNS];
+        int iteration;
         $readmemh(path, vector_lines);
         line = 0;
         while (vector_lines[line][1359:1356] !== 4'hf) begin
@@ -620,17 +654,36 @@ module ldpc_slip_unit_tb;
                 if (vector_lines[line][1359:1356] !== 4'h0 || vector_lines[line][53:48] !== c[5:0]) begin
                     $fatal(1, "%s line %0d: belief of column %0d expected", path, line + 1, c);
                 end
-                memory_beliefs[c] = vector_lines[line][47:0];
-                memory_written[c] = 1'b1;
-                dut.u_slip_belief.u_macro.memory[c] = {16'd0, memory_beliefs[c]};
+                batch_beliefs[c] = vector_lines[line][47:0];
                 line++;
             end
+            iteration = int'(vector_lines[line][1217:1214]);
             start_codeword(1, int'(vector_lines[line][1213:1206]));
             wait_cycles(2);
+
+            // Random passes bring the lead count to the batch's iteration
+            for (int i = 0; i < iteration; i++) begin
+                if (i > 0) begin
+                    reload(source.range(0, 2));
+                end
+                run_iteration(source.range(0, 40), 50, -1);
+            end
+            wait_drained();
+            check_memory();
+            if (leads_since_start != COLUMNS * iteration) begin
+                $fatal(1, "%s line %0d: %0d leads before iteration %0d", path, line + 1, leads_since_start, iteration);
+            end
+
+            // Previous beliefs into the memory, then the model's cases
+            for (int c = 0; c < COLUMNS; c++) begin
+                memory_beliefs[c] = batch_beliefs[c];
+                memory_written[c] = 1'b1;
+                dut.u_slip_belief.u_macro.memory[c] = {16'd0, memory_beliefs[c]};
+            end
             reload(source.range(0, 2));
             for (int i = 0; i < COLUMNS; i++) begin
-                if (vector_lines[line][1359:1356] !== 4'h1) begin
-                    $fatal(1, "%s line %0d: case expected", path, line + 1);
+                if (vector_lines[line][1359:1356] !== 4'h1 || int'(vector_lines[line][1217:1214]) != iteration) begin
+                    $fatal(1, "%s line %0d: case of iteration %0d expected", path, line + 1, iteration);
                 end
                 pass_column[i] = int'(vector_lines[line][1205:1200]);
                 pass_belief[i] = vector_lines[line][1199:1152];
@@ -651,7 +704,12 @@ module ldpc_slip_unit_tb;
         start_codeword(1, weight);
         wait_cycles(source.range(1, 5));
         for (int i = 0; i < iterations; i++) begin
-            run_iteration(source.range(0, 40), source.range(0, 60), -1);
+            int gap_chance;
+            int quiet_chance;
+            // Drawn one by one, because simulators evaluate arguments in different orders
+            gap_chance = source.range(0, 40);
+            quiet_chance = source.range(0, 60);
+            run_iteration(gap_chance, quiet_chance, -1);
             if (i + 1 < iterations) begin
                 reload(source.range(0, 3));
             end
@@ -684,11 +742,12 @@ module ldpc_slip_unit_tb;
         if ($value$plusargs("vectors=%s", vector_path)) begin
             run_vectors(vector_path);
             wait_cycles(5);
-            if (model_cases < 400) begin
-                $error("too few model cases: %0d", model_cases);
+            if (model_cases < 400 || barred_model_cases < 120 || free_model_cases < 120) begin
+                $error("too few model cases: %0d, %0d with the half turn barred and %0d without", model_cases, barred_model_cases, free_model_cases);
                 errors++;
             end
-            $display("slip unit: %0d model cases checked, %0d errors", model_cases, errors);
+            $display("slip unit: %0d model cases checked, %0d with the half turn barred and %0d without", model_cases, barred_model_cases, free_model_cases);
+            $display("slip unit: %0d results checked, %0d errors", results_checked, errors);
             if (errors == 0) begin
                 $display("PASS");
             end else begin
@@ -698,14 +757,14 @@ module ldpc_slip_unit_tb;
             $finish;
         end
 
-        // Codewords with slip, penalties at both ends of the range
-        slip_codeword(3, 32);
+        // Codewords with slip, penalties at both ends of the range, the first past iteration 2
+        slip_codeword(5, 32);
         slip_codeword(2, 0);
         slip_codeword(2, 255);
         slip_codeword(2, source.range(1, 60));
         slip_codeword(3, source.range(0, 255));
 
-        // Previous beliefs close to each other, from the memory
+        // Previous beliefs close to each other, from the memory, with the half turn free
         for (int round = 0; round < 9; round++) begin
             preload_memory(round % 3);
             reload(0);
@@ -746,11 +805,13 @@ module ldpc_slip_unit_tb;
         slip_codeword(2, 32);
 
         wait_cycles(5);
-        if (results_checked < 1000 || estimates_checked < 200 || close_old < 200 || close_new < 100) begin
-            $error("too few checks: %0d results, %0d estimates, %0d and %0d close beliefs", results_checked, estimates_checked, close_old, close_new);
+        if (results_checked < 1000 || estimates_checked < 200 || close_old < 200 || close_new < 100 || barred_words < 200 || free_words < 200) begin
+            $error("too few checks: %0d results, %0d estimates, %0d and %0d close beliefs, %0d and %0d words with the half turn barred and free",
+                   results_checked, estimates_checked, close_old, close_new, barred_words, free_words);
             errors++;
         end
         $display("slip unit: %0d results and %0d estimates checked, %0d errors", results_checked, estimates_checked, errors);
+        $display("slip unit: %0d words with the half turn barred, %0d with it free", barred_words, free_words);
         $display("slip unit: %0d columns with close previous beliefs, %0d with close new beliefs", close_old, close_new);
         if (errors == 0) begin
             $display("PASS");

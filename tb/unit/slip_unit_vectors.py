@@ -13,14 +13,19 @@ from model import decoder, matrix  # noqa: E402
 
 # One record of 1,360 bits (340 hex digits) a line. A batch is 40 belief lines, the previous
 # beliefs of columns 0 to 39 as the belief memory holds them, then 40 case lines with the
-# columns in a shuffled order. The file ends with a line of all f.
+# columns in a shuffled order. Every case of a batch stands for the same iteration, and the
+# bench leads 40 columns for each iteration before it, so the unit's own count of slip words
+# since the codeword start agrees. The file ends with a line of all f.
 #   belief line: [1359:1356] 0, [53:48] column, [47:0] belief word, state s at 12s + 11 : 12s
-#   case line:   [1359:1356] 1, [1213:1206] penalty, [1205:1200] column,
+#   case line:   [1359:1356] 1, [1217:1214] iteration, [1213:1206] penalty, [1205:1200] column,
 #                [1199:1152] new belief, [1151:896] LLR word,
 #                [895:448] posterior written back, [447:0] posterior word
 RECORD_BITS = 1360
 BELIEF_KIND = 0
 CASE_KIND = 1
+
+# The first two batches sit on either side of the last iteration that bars a half turn
+BOUNDARY_ITERATIONS = (decoder.HALF_TURN_ITERATION - 1, decoder.HALF_TURN_ITERATION)
 
 
 def pack(values, bits):
@@ -55,6 +60,15 @@ def random_words(rng, quiet):
     return posterior, llr
 
 
+def batch_iteration(rng, batch):
+    """Even batches bar the half turn, each barred iteration in turn, and odd batches allow it."""
+    if batch < len(BOUNDARY_ITERATIONS):
+        return BOUNDARY_ITERATIONS[batch]
+    if batch % 2 == 0:
+        return (batch // 2 - 1) % decoder.HALF_TURN_ITERATION
+    return int(rng.integers(decoder.HALF_TURN_ITERATION, matrix.ITERATIONS))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--batches", type=int, default=12)
@@ -67,13 +81,15 @@ def main():
     for batch in range(arguments.batches):
         previous = random_beliefs(rng)
         penalty = int(rng.choice([0, 1, 32, 255, int(rng.integers(0, 256))]))
+        iteration = batch_iteration(rng, batch)
         for column in range(matrix.COLUMNS):
             record = (BELIEF_KIND << 1356) | (column << 48) | pack(previous[0, column], 12)
             lines.append(record)
         for column in rng.permutation(matrix.COLUMNS):
             posterior, llr = random_words(rng, quiet=rng.integers(0, 2) == 0)
-            written, belief = decoder.slip_node(posterior[None], llr[None], previous, int(column), penalty)
-            record = (CASE_KIND << 1356) | (penalty << 1206) | (int(column) << 1200)
+            written, belief = decoder.slip_node(posterior[None], llr[None], previous, int(column), penalty,
+                                                iteration)
+            record = (CASE_KIND << 1356) | (iteration << 1214) | (penalty << 1206) | (int(column) << 1200)
             record |= pack(belief[0], 12) << 1152
             record |= pack(llr, 4) << 896
             record |= pack(written[0], 7) << 448
