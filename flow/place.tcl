@@ -29,6 +29,31 @@ buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 # Timing-driven placement from the first one
 global_placement -timing_driven -skip_initial_place -density $place_density
 
+# Port buffers back to their pins
+# The timing model that the views hand over takes each port as a lumped pin
+# capacitance, so a port net that runs far into the core makes its arcs wrong
+# by several ps. Each buffer that is the only load or driver of a port net is
+# moved to the nearest core point of its pin, and detailed placement legalizes it there.
+set core [[ord::get_db_block] getCoreArea]
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} {
+        continue
+    }
+    set inst [[lindex $iterms 0] getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+    $inst setLocation $x $y
+}
+
 estimate_parasitics -placement
 # scan_en is held by case analysis, and repairs leave such a port's net alone
 # unless told: it reaches every scan flop and needs its buffer tree.
