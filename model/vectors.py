@@ -15,6 +15,7 @@ OUT_SENTINEL = "f" * 17
 ES_N0_DB = 16.0
 SLIP_ES_N0_DB = 18.0
 UNDECODABLE_ES_N0_DB = 13.0
+HALF_TURN_ES_N0_DB = 15.5
 CANDIDATES = 64
 MAX_BEATS = 250
 ONE_SLIP_STREAM = 8
@@ -166,6 +167,14 @@ def undecodable_set(rng):
     beats.append(stream.configuration_beat(stream.DEFAULT_PENALTY, 0))
     beats += stream.codeword_beats(clean)
     beats.append(stream.status_request_beat())
+
+    # Half turn at the end of the bar
+    # Sent twice because a miscounted bar can depend on the cycle in which decoding starts,
+    # and the two copies start at different times.
+    half_turn = pick_codewords(rng, 1, HALF_TURN_ES_N0_DB, slips=True, state=2, decodable=False)[0]
+    beats.append(stream.configuration_beat(stream.DEFAULT_PENALTY, 1))
+    beats += 2 * stream.codeword_beats(half_turn)
+    beats.append(stream.status_request_beat())
     return beats
 
 
@@ -249,7 +258,8 @@ SETS = [
      "the last 25 beats of an interrupted codeword, two codewords and a status request"),
     ("undecodable", undecodable_set,
      "three slipped codewords that fail to decode, at penalties 0, 8 and 255, one that fails with "
-     "slip disabled, then a status request"),
+     "slip disabled, a status request, a slipped one with a half turn at penalty 32 sent twice, "
+     "then a status request"),
 ]
 
 ONE_SLIP = ("one_slip", one_slip_set,
@@ -357,8 +367,11 @@ latency and the decode cycles depend on timing. The testbench checks those two f
 their bounds instead of comparing them. The noisy codewords were drawn at an Es/N0 of
 {ES_N0_DB:g} dB, or {SLIP_ES_N0_DB:g} dB with slips, and kept only when they decode to the
 sent word with every slip state found. The undecodable set is the exception: its codewords were
-drawn at {UNDECODABLE_ES_N0_DB - 1.0:g} to {UNDECODABLE_ES_N0_DB + 2.0:g} dB and kept only when some
-checks stay unsatisfied after the last iteration.
+drawn at {UNDECODABLE_ES_N0_DB - 1.0:g} to {HALF_TURN_ES_N0_DB:g} dB and kept only when some
+checks stay unsatisfied after the last iteration. Its last codeword, which is sent twice,
+contains a half-turned column. Its output changes if half turns are barred for any number of
+slip words from 96 to 160 other than 120 (iterations 0 to 2), so a bar that is off by one word
+shows.
 
 The one_slip set does not go through the decoder. Its LLRs are those of the channel without
 noise (+7 for a 0 bit, -7 for a 1 bit) with one column rotated, and its expected output is
