@@ -12,12 +12,15 @@ read_sdc constraints/func.sdc
 set block [ord::get_db_block]
 
 # Outline
-# The core is sized for a utilization of the synthesized cells and macros, 62%
-# unless FLOW_CORE_UTILIZATION gives another (the compact derivative's 70%), in
-# a 2:1 die with its long edges north and south.
-set target_utilization [expr {[info exists ::env(FLOW_CORE_UTILIZATION)] && $::env(FLOW_CORE_UTILIZATION) ne "" ?
-    $::env(FLOW_CORE_UTILIZATION) : 0.62}]
-set margin 1.08
+# The outline is each part's frozen one, since the DSP's engine array is laid out
+# at its pitch: 131.76 um high unless FLOW_DIE_HEIGHT gives another (the compact
+# derivative's 124.20 um), in a 2:1 die with its long edges north and south. The
+# height was chosen on a 0.54 um step, which keeps an even row count, as the one
+# nearest to a utilization of 62% (70% for the derivative) at the first
+# synthesis, and the log prints what the synthesized cells give now.
+set die_height [expr {[info exists ::env(FLOW_DIE_HEIGHT)] && $::env(FLOW_DIE_HEIGHT) ne "" ?
+    $::env(FLOW_DIE_HEIGHT) : 131.76}]
+set m 1.08
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -27,20 +30,6 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + $area}]
     } else {
         set cell_area [expr {$cell_area + $area}]
-    }
-}
-set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
-
-# Die height on a 0.54 um step keeps an even row count, and the width follows at twice it.
-set m $margin
-set exact_height [expr {(6.0 * $m + sqrt(4.0 * $m * $m + 8.0 * $core_target)) / 4.0}]
-set best_error 1e9
-foreach height [list [expr {floor($exact_height / 0.54) * 0.54}] [expr {ceil($exact_height / 0.54) * 0.54}]] {
-    set core [expr {(2.0 * $height - 2.0 * $m) * ($height - 2.0 * $m)}]
-    set error [expr {abs(($cell_area + $macro_area) / $core - $target_utilization)}]
-    if {$error < $best_error} {
-        set best_error $error
-        set die_height $height
     }
 }
 set die_width [expr {2.0 * $die_height}]

@@ -17,10 +17,11 @@ endif
 GRADE_PERIOD_NS := $(shell echo $(GRADE_SDC_VARS) | tr ' ' '\n' | sed -n 's/^CLOCK_PERIOD_PS=//p' | awk '{ print $$1 / 1000 }')
 
 # Flow settings: release 1.3's (FLOW_SHIFT_SDC, FLOW_MACRO_LANES), and the
-# core sized for 70% of the synthesized cells and macros (FLOW_CORE_UTILIZATION),
-# from which the floorplan derives the outline, macro rows, pins, M7 bands and
-# grid.
-GRADE_FLOW_VARS := FLOW_SHIFT_SDC=constraints/shift.sdc FLOW_MACRO_LANES=1 FLOW_CORE_UTILIZATION=0.70
+# outline of 248.40 x 124.20 um (FLOW_DIE_HEIGHT), sized for 70% of the cells and
+# macros at its first synthesis (FLOW_CORE_UTILIZATION, which the floorplan check
+# holds it to), from which the floorplan derives the macro rows, pins, M7 bands
+# and grid.
+GRADE_FLOW_VARS := FLOW_SHIFT_SDC=constraints/shift.sdc FLOW_MACRO_LANES=1 FLOW_CORE_UTILIZATION=0.70 FLOW_DIE_HEIGHT=124.20
 
 GRADE_SETTINGS := $(GRADE_SDC_VARS) $(GRADE_FLOW_VARS)
 $(foreach setting,$(GRADE_SETTINGS),$(eval export $(setting)))
