@@ -3,7 +3,7 @@ Gateway-LDPC integration notes
 
 Gateway-LDPC is one LDPC decoder engine of the 100G coherent access DSP, delivered as a flat hard macro in ASAP7 that runs at 1.41 GHz, or at 1.6 GHz in its second grade. The DSP places 96 copies in its engine array after the demapper. Each copy takes channel LLRs on its west edge, returns decoded bits on its east edge and has its test pins on the south edge. These notes are for the owner of the DSP's top level. The behaviour at the ports is specified in ``doc/interface.rst``, and the design, floorplan and clocking in ``doc/specification.rst``.
 
-This is release 1.5. Its 1.41 GHz part is release 1.1, unchanged, and the 1.6 GHz grade of release 1.2, the low-power revision of release 1.3, the low-power revision of the grade of release 1.4 and the compact derivative of release 1.5 have sections of their own below. Release 1.1 is the routed database of release 1.0 with one ECO, which times ``scan_en`` through the handover between shift and capture (``eco/README.rst``). The layout figures below come from run 021, in which ``make signoff`` built commit 94a4574 from a fresh clone, and the sign-off figures from run 022, the release run on that same build. The RTL is frozen at commit 917d1bb and is the same in every release and in both grades.
+This is release 2. Releases 2.1 to 2.5 are releases 1.1 to 1.5 laid out anew from RTL whose slip node recovers more slipped codewords (Known limits). Each keeps the ports, outline, pin places and order, macro places, M7 bands, port budgets and view files of the release it replaces, so the top takes it in that release's place, and the release notes give its sign-off figures. The figures in the sections below were measured on the 1.x layouts and are not repeated for 2.x. Release 1.1, and with it 2.1, is the routed database of the 1.41 GHz flow with one ECO, which times ``scan_en`` through the handover between shift and capture (``eco/README.rst``). The layout figures below come from run 021, in which ``make signoff`` built commit 94a4574 from a fresh clone, and the sign-off figures from run 022, the release run on that same build.
 
 The 1.6 GHz grade
 -----------------

@@ -482,6 +482,8 @@ The height steps by two rows, so the row count stays even. Utilization in run 01
 
 The outline is fixed from the RTL freeze on. Sign-off holds the die to it with a goal of at most 34,722 um2 on ``die_area_um2`` (263.52 x 131.76 um = 34,721.4 um2). The plan's estimate of 245 x 122 um rested on about 11,000 um2 of cells.
 
+The outline is frozen with the RTL. The floorplan takes its height as a setting (``FLOW_DIE_HEIGHT``, 131.76 um), so a later netlist changes the utilization and not the outline. The mended RTL of releases 2.1 to 2.4 starts at 62.02% to 62.43% (runs 055 and 056).
+
 Bands and macro rows
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -570,7 +572,7 @@ Hold repair was the largest addition after placement. At the fast corner, with 8
 RTL freeze
 ----------
 
-The RTL in ``rtl/`` is frozen at commit 917d1bb, the last commit that changed it, which runs 011 and 012 took through routing and sign-off. The macro models in ``macros/`` are simulation models and no part of the netlist. They changed once after the freeze, at commit 08d2269, so that their read data is unknown after an edge without a read, as in the kit's own views (``doc/design_review.rst``). From the freeze on, the RTL changes only for a reason that a report, a review finding or a failing test gives, and the run record that makes the change states it. The outline is frozen with the RTL (see Outline).
+The RTL in ``rtl/`` was frozen at commit 917d1bb, which runs 011 and 012 took through routing and sign-off, and releases 1.0 to 1.5 carry it. It changed once after the freeze, at commit 0e1eed2, for the slip node and write-back of run M03, which releases 2.1 to 2.5 carry. The macro models in ``macros/`` are simulation models and no part of the netlist. They changed once after the freeze, at commit 08d2269, so that their read data is unknown after an edge without a read, as in the kit's own views (``doc/design_review.rst``). From the freeze on, the RTL changes only for a reason that a report, a review finding or a failing test gives, and the run record that makes the change states it. The outline is frozen with the RTL (see Outline), and the floorplan takes each part's frozen outline as a setting (``FLOW_DIE_HEIGHT``).
 
 Speed grade 1600
 ----------------
@@ -579,7 +581,7 @@ The 1.6 GHz grade is the same engine closed at 625 ps at SS, 0.63 V, 100 C. At 2
 
 What the grade keeps:
 
-- the RTL of the freeze (commit 917d1bb), unpatched, and so every cycle count: 2,109 cycles a codeword, 2,113 from the last input beat to the first output beat, 39 cycles of layer latency
+- the RTL of the 1.41 GHz part, unpatched, and so every cycle count: 2,109 cycles a codeword, 2,113 from the last input beat to the first output beat, 39 cycles of layer latency
 - the outline (263.52 x 131.76 um), the pins and their order, the macro placement, the M7 bands and the power grid, so that the DSP can place either part at the same pitch. The grade's ``[frozen]`` table holds ports, pins, pin order and outline to the routed 1.1 database.
 - 25 ps of setup and 8 ps of hold uncertainty, the 5% derates and the 10% on the SRAMs' typical views, the flow's 6 ps hold margin, the clock-tree targets (skew 30 ps, insertion 355 ps before routing), the SRAM clock lead, the ``shift`` mode at 4.0 ns with ``scan_en`` timed as in release 1.1, and every other target: SLVT at most 32% of cells, at most 32 sinks a register, 3% IR drop per rail, 16 scan chains, the floorplan targets and the reset state
 
@@ -724,7 +726,7 @@ What the derivative keeps:
 
 What the derivative changes:
 
-- the outline, from one setting: ``FLOW_CORE_UTILIZATION=0.70`` in ``grades/low_power_compact.mk``, from which ``flow/floorplan.tcl`` derives the die, and from the die the macro rows, pins, M7 bands and power grid, as it derives release 1.1's from 62%; no coordinate of release 1.1's outline is typed in
+- the outline, sized for 70% at the derivative's first synthesis (``FLOW_CORE_UTILIZATION=0.70``, which the floorplan check holds it to) and kept as its height (``FLOW_DIE_HEIGHT=124.20`` in ``grades/low_power_compact.mk``), from which ``flow/floorplan.tcl`` derives the macro rows, pins, M7 bands and power grid as it does release 1.1's
 - the pins' places, which move with the edges, and so the pitch of the engine array
 - the implementation, anew from synthesis in ``build/compact``
 
