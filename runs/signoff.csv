@@ -79,21 +79,21 @@ gateway_ldpc_low_power,bench_codeword_cycles,2109
 gateway_ldpc_low_power,bench_decode_latency_cycles,2113
 gateway_ldpc_low_power,bench_lanes,64
 gateway_ldpc_low_power,bench_layer_latency_cycles,39
-gateway_ldpc_low_power,cell_area_um2,16945.1
+gateway_ldpc_low_power,cell_area_um2,17013.8
 gateway_ldpc_low_power,codeword_lane_cycles,134976
 gateway_ldpc_low_power,core_area_um2,33872.3
 gateway_ldpc_low_power,decode_latency_lane_cycles,135232
 gateway_ldpc_low_power,die_area_um2,34721.4
 gateway_ldpc_low_power,excepted_endpoints,0
 gateway_ldpc_low_power,exceptions,1
-gateway_ldpc_low_power,hold_slack_ns,0.007108
+gateway_ldpc_low_power,hold_slack_ns,0.007209
 gateway_ldpc_low_power,layer_latency_lane_cycles,2496
 gateway_ldpc_low_power,period_ns,0.709
-gateway_ldpc_low_power,power_mw,201.194
-gateway_ldpc_low_power,setup_slack_ns,0.027515
-gateway_ldpc_low_power,synth_cells,98665
-gateway_ldpc_low_power,timed_endpoints,137222
-gateway_ldpc_low_power,wire_length_um,898634
+gateway_ldpc_low_power,power_mw,202.831
+gateway_ldpc_low_power,setup_slack_ns,0.029662
+gateway_ldpc_low_power,synth_cells,99530
+gateway_ldpc_low_power,timed_endpoints,137087
+gateway_ldpc_low_power,wire_length_um,899375
 gateway_ldpc_low_power_compact,bench_codeword_cycles,2109
 gateway_ldpc_low_power_compact,bench_decode_latency_cycles,2113
 gateway_ldpc_low_power_compact,bench_lanes,64
