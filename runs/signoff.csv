@@ -41,21 +41,21 @@ gateway_ldpc_1600_low_power,bench_codeword_cycles,2109
 gateway_ldpc_1600_low_power,bench_decode_latency_cycles,2113
 gateway_ldpc_1600_low_power,bench_lanes,64
 gateway_ldpc_1600_low_power,bench_layer_latency_cycles,39
-gateway_ldpc_1600_low_power,cell_area_um2,17172.2
+gateway_ldpc_1600_low_power,cell_area_um2,17002.3
 gateway_ldpc_1600_low_power,codeword_lane_cycles,134976
 gateway_ldpc_1600_low_power,core_area_um2,33872.3
 gateway_ldpc_1600_low_power,decode_latency_lane_cycles,135232
 gateway_ldpc_1600_low_power,die_area_um2,34721.4
 gateway_ldpc_1600_low_power,excepted_endpoints,0
 gateway_ldpc_1600_low_power,exceptions,1
-gateway_ldpc_1600_low_power,hold_slack_ns,0.006723
+gateway_ldpc_1600_low_power,hold_slack_ns,0.006866
 gateway_ldpc_1600_low_power,layer_latency_lane_cycles,2496
 gateway_ldpc_1600_low_power,period_ns,0.625
-gateway_ldpc_1600_low_power,power_mw,225.912
-gateway_ldpc_1600_low_power,setup_slack_ns,0.032326
-gateway_ldpc_1600_low_power,synth_cells,99990
-gateway_ldpc_1600_low_power,timed_endpoints,136902
-gateway_ldpc_1600_low_power,wire_length_um,902681
+gateway_ldpc_1600_low_power,power_mw,226.068
+gateway_ldpc_1600_low_power,setup_slack_ns,0.031376
+gateway_ldpc_1600_low_power,synth_cells,99576
+gateway_ldpc_1600_low_power,timed_endpoints,136947
+gateway_ldpc_1600_low_power,wire_length_um,895526
 gateway_ldpc_eco,bench_codeword_cycles,2109
 gateway_ldpc_eco,bench_decode_latency_cycles,2113
 gateway_ldpc_eco,bench_lanes,64
