@@ -42,3 +42,17 @@ reason = "the raw metrics lie within -512 to 320 after the division by four, so 
 module = "ldpc_slip_unit"
 text = ["end else if (belief_read_data[47:36] == 12'd0) begin"]
 reason = "every belief written is normalized so that one state is 0, and a word never written is only read for a codeword with slip disabled, whose estimates are forced to 0"
+
+# Synthesis of the mended RTL leaves these registers where the rtl check may
+# pair them with no register of a part's final netlist, and the flow's copies
+# behind them then go unpaired too: release 2.5's and release 2.1's whole
+# sign-offs failed on that (runs 061 and 062), while release 2.3's and 2.4's
+# paired them. Listed, what they feed rests on the check's random runs. Sign-off's
+# equivalence check and the project's equivalence proof show each routed netlist
+# equal to the RTL, these registers included.
+[[retimed]]
+registers = ["u_sequencer.u_read_scheduler.ahead_slot*", "u_packer.beat_index*", "u_packer.read_slot_copy*",
+    "u_packer.u_status_queue.read_pointer*", "u_packer.u_status_queue.write_pointer*", "u_packer.u_syndrome.chunk_select*",
+    "u_slip.own_difference_copy*", "u_slip.new_difference_copy*", "u_slip.reload_address*", "u_slip.start_copy*",
+    "u_slip.lead_count*"]
+reason = "synthesis of the mended RTL keeps these registers in forms that the check may pair with no final register, while sign-off's equivalence check and the project's equivalence proof show the routed netlist equal to the RTL"

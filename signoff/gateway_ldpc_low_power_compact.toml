@@ -43,15 +43,3 @@ plusargs = ["+test=workload", "+test=reset", "+test=stalls +seed=5 +set=slip"]
 top = "gateway_ldpc_gate_pulse_tb"
 files = ["tb/gateway_ldpc_tb.sv", "checks/gate_pulse_tb.sv"]
 plusargs = ["+test=workload"]
-
-# Synthesis of the mended clock-gated RTL leaves these registers where the rtl
-# check pairs them with no register of the derivative's final netlist, and the
-# flow's copies behind them then go unpaired too (run 061). Listed, what they
-# feed rests on the check's random runs. Sign-off's equivalence check and the
-# project's equivalence proof (make equiv-compact) show the routed netlist equal
-# to the RTL, these registers included.
-[[retimed]]
-registers = ["u_sequencer.u_read_scheduler.ahead_slot*", "u_packer.beat_index*", "u_packer.read_slot_copy*",
-    "u_packer.u_status_queue.write_pointer*", "u_packer.u_syndrome.chunk_select*", "u_slip.own_difference_copy*",
-    "u_slip.new_difference_copy*", "u_slip.reload_address*", "u_slip.start_copy*", "u_slip.lead_count*"]
-reason = "synthesis of the mended clock-gated RTL keeps these registers in forms that the check pairs with no final register of the derivative, while sign-off's equivalence check and the project's equivalence proof show the routed netlist equal to the RTL"
