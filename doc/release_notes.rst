@@ -1,6 +1,56 @@
 Gateway-LDPC release notes
 ==========================
 
+Releases 2.1 to 2.5
+-------------------
+
+Releases 2.1 to 2.5 are releases 1.1 to 1.5 laid out anew from the mended RTL, one for one: 2.1 is the 1.41 GHz part (with ECO 1 on its routed database), 2.2 the 1.6 GHz grade, 2.3 the low-power revision, 2.4 the low-power revision of the grade and 2.5 the compact derivative. Each keeps its ports, outline, pin places and order, macro places, M7 bands, settings and locked limits, and is built and judged by the same make targets and sign-off configuration as the release it replaces. The behaviour at the ports and every cycle count are unchanged, except that the slip node now recovers many more slipped codewords.
+
+What changed
+~~~~~~~~~~~~
+
+- The write-back counts a saturated Q as 48, so a converged column keeps its posterior at its limit from layer to layer instead of decaying (specification, Layer update). The slip node bars half turns in iterations 0 to 2 and divides its raw metrics by four (specification, Slip node). Model, specification and RTL changed together, the low-power patches apply unchanged, and formats, iterations and cycle counts are those of before (run M03).
+- Of noiseless codewords with one slipped column, the model recovers every quarter turn and 153 of 160 half turns, against 238 of 320 and 27 of 160 before. Half turns of columns 20 and 22 cannot be told apart by any decoder (their quadrant bits together form a codeword). With transient slips, 6.7% of codewords are lost at 15 dB and 7.0% at 17 dB, against 11.8% and 20.6% (run M03).
+- The bench's ``one_slip`` run sends 120 noiseless codewords with one slipped column, every column and state, and checks the output against the sent message and states. It runs as ``make one-slip`` and ``make one-slip-low-power`` in CI, outside the sign-off's bench, and fails on four half turns (columns 20, 22, 25 and 28), which ``signoff/pending`` lists. The undecodable set gained a codeword that the half-turn bar's length changes, and the slip unit's unit bench follows the new node.
+- The handed-over SDC files hold the period and every budget as numbers: 625 ps in the grade's files and 709 ps in the others', whatever the reader's Tcl or environment holds. The check of the text refuses any variable, and the views check runs without the grade's variables.
+- Placement puts each port buffer back at its pin after timing-driven placement, so the Liberty model's lumped pins match the layout (run 055), and the floorplan keeps each part's frozen outline instead of deriving it from the synthesized area (run 056).
+
+Sign-off
+~~~~~~~~
+
+Each part was built on the working build with ``THREADS=8`` (runs 055 and 056) and judged there by a whole sign-off with ``--record``, one at a time, which gave it its rows in ``runs/signoff.csv``: release 2.3 in run 059, 2.4 in run 060, 2.5 in run 061, 2.1 in run 062 and 2.2 in run 063. Each passed with 29 checks. Releases 2.5 and 2.1 passed on their second runs (runs 065 and 064), after their first ones (runs 061 and 062) failed only the rtl check's register pairing, which the common configuration's ``[[retimed]]`` list now covers. The own checks passed on every part's build (eight each), and equivalence with the RTL on every routed netlist (runs 057 and 062). CI rebuilt every part's routed DEF byte for byte from a fresh clone (runs 057 and 058), and its lockstep, gates-open and gate pulse checks of both low-power revisions passed. A first whole sign-off of release 2.1 failed only its die-area goal, before the floorplan kept the outline (run 056).
+
+==============================  ==========================  ==========================  ==========================  ==========================  ==========================
+figure                          release 2.1                 release 2.2                 release 2.3                 release 2.4                 release 2.5
+==============================  ==========================  ==========================  ==========================  ==========================  ==========================
+setup at SS / TT / FF           +21.2 / +174.8 / +206.9 ps  +23.5 / +100.5 / +141.0 ps  +29.7 / +150.5 / +186.7 ps  +31.4 / +106.4 / +145.6 ps  +47.4 / +147.0 / +183.3 ps
+hold at FF, both modes          +2.4 ps                     +6.1 ps                     +7.2 ps                     +7.3 ps                     +7.9 ps
+shift setup at SS               +311.3 ps                   +1,845.1 ps                 +1,309.0 ps                 +1,636.1 ps                 +1,685.9 ps
+power at TT, an estimate        257.4 mW                    288.3 mW                    202.8 mW                    226.1 mW                    203.0 mW
+static IR drop                  2.20% (15.4 mV)             2.45% (17.1 mV)             2.01% (14.1 mV)             2.24% (15.7 mV)             1.84% (12.9 mV)
+clock skew, mean latency at SS  19.1 ps, 291.6 ps           20.9 ps, 287.8 ps           27.1 ps, 275.9 ps           23.7 ps, 309.6 ps           29.1 ps, 263.9 ps
+tree before routing, SS         17.5 ps, 314.8 to 332.3 ps  12.6 ps, 310.0 to 322.6 ps  25.9 ps, 293.6 to 319.5 ps  16.5 ps, 331.6 to 348.1 ps  24.6 ps, 282.1 to 306.7 ps
+utilization, floorplan          62.43%                      62.07%                      62.15%                      62.02%                      70.05%
+cells, synthesized              100,620                     99,788                      99,530                      99,576                      99,530
+cells, routed                   111,368                     110,624                     112,028                     110,903                     111,463
+SLVT share                      7.40%                       19.02%                      8.50%                       15.57%                      10.07%
+cell area                       17,104.0 um2                16,982.9 um2                17,013.8 um2                17,002.3 um2                17,153.2 um2
+wire length                     838,418 um                  841,661 um                  899,375 um                  895,526 um                  829,740 um
+sign-off run                    run 064                     run 063                     run 059                     run 060                     run 065
+==============================  ==========================  ==========================  ==========================  ==========================  ==========================
+
+Not run for these releases: ``make signoff-*`` and ``make release-*`` from fresh clones, so the release bars (``--release``) and the whole flow with the views from an empty build folder; the timed scan capture tests; ``make timing-classes``, so the worst port alone is not given; ``make congestion-map`` and ``make spans`` of release 2.5.
+
+Weaknesses and misses
+~~~~~~~~~~~~~~~~~~~~~
+
+Those of releases 1.5 to 1.0 below stand for the part that each replaces, except where a figure above replaces theirs. Added:
+
+- The ``one_slip`` bench run fails on four of 120 noiseless codewords, all half turns (columns 20, 22, 25 and 28). Half turns of columns 20 and 22 cannot be told apart by any decoder, and for column 22 the engine returns the column-20 reading with a clean parity check, so a wrong message passes the parity flag. The other two, and 9 of 760 other single half turns in the model (20 messages for each column), are a limit of the slip node's local decisions (run M03). ``signoff/pending`` lists the miss, and by the requirements' definition no part is signed off while it stands.
+- With transient slips of one to three columns, 6.7% of codewords are still lost at 15 dB and 7.0% at 17 dB, and persistent slips of most columns are not recovered (runs M03 and M01).
+- The mutant that holds a two-port wrapper's read register enabled still survives the bench, and the own bench alone catches 90% of the low-power RTL's mutants, as at release 1.3.
+- Release 2.1's hold slack at FF is +2.4 ps after the 8 ps uncertainty, against +7.1 ps in release 1.1, and its setup slack at SS +21.2 ps against +53.2 ps; the flow's route checks had given +7.1 ps and +17.4 ps (runs 056 and 064).
+
 Release 1.5
 -----------
 

@@ -1,5 +1,5 @@
 055 Layouts of the mended RTL and port buffers at their pins
-==========================================================
+============================================================
 
 The five parts were laid out anew from commit 0e1eed2, whose RTL carries the
 slip node and write-back mend of run M03, with the hand-off SDC of commit

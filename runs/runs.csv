@@ -52,3 +52,14 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 052-make-signoff-compact,5e7b105,signoff,28.4,0.0,7.7,0,0,17027.1,110120
 053-compact-ci-rebuilds-capture,279057c,ci,23.3,0.0,7.8,0,0,17027.1,110120
 054-release-1-5,5e7b105,release,28.4,0.0,7.7,0,0,17027.1,110120
+055-mended-rtl-layouts-port-buffers,eb93b57,route (five parts),18.5,0.0,6.2,1 to 13 edges before repair,0,16982.9 to 17352.9,110624 to 112667
+056-first-signoff-of-the-mended-rtl,eb93b57,signoff,46.2,0.0,8.4,13 edges before repair,0,17352.9,112667
+057-ci-of-the-mended-rtl,c711833,ci,18.5,0.0,6.2,1 to 13 edges before repair,0,16982.9 to 17352.9,110624 to 112667
+058-fresh-clone-of-the-frozen-outline,dd78002,route,17.4,0.0,7.1,13 edges before repair,0,17104.0,111368
+059-release-2-3-signoff,eb93b57,signoff,29.7,0.0,7.2,0,0,17013.8,112028
+060-release-2-4-signoff,eb93b57,signoff,31.4,0.0,7.3,0,0,17002.3,110903
+061-release-2-5-signoff-rtl-pairing,eb93b57,signoff,47.4,0.0,7.9,0,0,17153.2,111463
+062-release-2-1-signoff-rtl-pairing,dd78002,signoff,21.2,0.0,2.4,0,0,17104.0,111368
+063-release-2-2-signoff,eb93b57,signoff,23.5,0.0,6.1,0,0,16982.9,110624
+064-release-2-1-signoff,dd78002,signoff,21.2,0.0,2.4,0,0,17104.0,111368
+065-release-2-5-signoff,eb93b57,signoff,47.4,0.0,7.9,0,0,17153.2,111463
