@@ -63,3 +63,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 063-release-2-2-signoff,eb93b57,signoff,23.5,0.0,6.1,0,0,16982.9,110624
 064-release-2-1-signoff,dd78002,signoff,21.2,0.0,2.4,0,0,17104.0,111368
 065-release-2-5-signoff,eb93b57,signoff,47.4,0.0,7.9,0,0,17153.2,111463
+066-ci-of-releases-2,2a93ffa,ci,17.4,0.0,6.2,1 to 13 edges before repair,0,16982.9 to 17153.2,110624 to 112028

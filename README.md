@@ -12,7 +12,7 @@ The picture shows the routed engine of release 2.1 (run 056's build at commit dd
 
 The engine is one level with no hardened blocks inside, so its flat timing is the level's own timing. Every part carries the RTL of commit 0e1eed2, and releases 2.3, 2.4 and 2.5 build a copy of it with the clock-gate patch (`low_power/`).
 
-Each part was built on the working build from the commit in its column and judged by a whole sign-off with `--record` on that build, which gave it its rows in `runs/signoff.csv`. The own checks ran on the same builds, and CI rebuilt the layouts from fresh clones byte for byte (runs 057 and 058).
+Each part was built on the working build from the commit in its column and judged by a whole sign-off with `--record` on that build, which gave it its rows in `runs/signoff.csv`. The own checks ran on the same builds, and CI rebuilt the layouts from fresh clones byte for byte (runs 057, 058 and 066).
 
 | target | limit | measured by | release 2.1, 1.41 GHz | release 2.2, 1.6 GHz grade | release 2.3, low-power revision | release 2.4, low-power grade | release 2.5, compact derivative |
 |---|---|---|---|---|---|---|---|
@@ -41,7 +41,7 @@ Power is sign-off's figure at TT on the routed netlist with the workload's activ
 
 ## Status
 
-Releases 2.1 to 2.5 pass their whole sign-offs (SIGNOFF PASS): release 2.3 in run 059, 2.4 in run 060, 2.2 in run 063, 2.1 in run 064 and 2.5 in run 065, each on the working build with `--record`. The own checks and equivalence passed on every part, and CI rebuilt every routed DEF byte for byte from fresh clones (runs 057 and 058). By the requirements' definition the parts are not signed off, because one of the project's own checks, `make one-slip`, fails and `signoff/pending` lists it (below). Not run for 2.x: `make signoff-*` and `make release-*` from fresh clones, the timed scan capture tests and `make timing-classes`. Releases 1.0 to 1.5 were signed off at the commits that their release notes give, and 2.1 to 2.5 replace them.
+Releases 2.1 to 2.5 pass their whole sign-offs (SIGNOFF PASS): release 2.3 in run 059, 2.4 in run 060, 2.2 in run 063, 2.1 in run 064 and 2.5 in run 065, each on the working build with `--record`. The own checks and equivalence passed on every part, and CI rebuilt every routed DEF byte for byte from fresh clones (runs 057, 058 and 066). By the requirements' definition the parts are not signed off, because one of the project's own checks, `make one-slip`, fails and `signoff/pending` lists it (below). Not run for 2.x: `make signoff-*` and `make release-*` from fresh clones, the timed scan capture tests and `make timing-classes`. Releases 1.0 to 1.5 were signed off at the commits that their release notes give, and 2.1 to 2.5 replace them.
 
 Closed are the specification, the interface and the plan review with a test for every finding, the bit-exact Python model, the RTL at full size with its testbench (29 of 30 mutants caught on release 2.1's RTL, every mutant of the control logic among them, and 100% of lines and branches covered), the flow from synthesis to GDS and the hand-off views, whose SDC files hold the period and every budget as numbers, ECO 1, equivalence of every routed netlist with the RTL, and the project's own checks, each seen to fail on a bad input.
 
@@ -59,7 +59,7 @@ Open, with the details under each release's weaknesses and misses in the release
 
 ## Building and testing
 
-The landing test is `make ci`, which `.ci/run` calls after installing its packages. It checks the model and the generated files, runs the function checks of sign-off on release 2.1's RTL and on the low-power RTL, runs the `one_slip` bench run on both (`make one-slip`, `make one-slip-low-power`), runs the lockstep, the gates-open bench and the gate pulse check of both low-power revisions, and builds the 1.41 GHz part with ECO 1, the 1.6 GHz grade, the two low-power revisions and the compact derivative at full size through detailed routing, side by side, with their early sign-off and layout checks. It then proves the routed netlists equal to the RTL and runs the project's own checks. It fails on a router violation, negative slack or a `one_slip` miss that `signoff/pending` doesn't list. At commit c711833 it took 24.9 minutes with `THREADS=8`, with a whole sign-off running beside it (run 057).
+The landing test is `make ci`, which `.ci/run` calls after installing its packages. It checks the model and the generated files, runs the function checks of sign-off on release 2.1's RTL and on the low-power RTL, runs the `one_slip` bench run on both (`make one-slip`, `make one-slip-low-power`), runs the lockstep, the gates-open bench and the gate pulse check of both low-power revisions, and builds the 1.41 GHz part with ECO 1, the 1.6 GHz grade, the two low-power revisions and the compact derivative at full size through detailed routing, side by side, with their early sign-off and layout checks. It then proves the routed netlists equal to the RTL and runs the project's own checks. It fails on a router violation, negative slack or a `one_slip` miss that `signoff/pending` doesn't list. At commit 2a93ffa it took 18.5 minutes with `THREADS=8` and rebuilt every part's routed DEF byte for byte (run 066).
 
 | command | what it does |
 |---|---|---|
