@@ -132,9 +132,48 @@ def parity_elimination(shift):
     return [(bit, augmented[index][1]) for index, bit in enumerate(pivot_rows)], free
 
 
+# Half turns
+
+HALF_TURN_DISTANCE = 64
+HALF_TURN_PATTERN = sum(0b11 << (4 * symbol) for symbol in range(SIZE // 4))
+
+
+def half_turn_syndrome(shift, column):
+    """Syndrome of a half turn of one column (elements 4t and 4t+1 of every symbol inverted),
+    bit 64 l + r for lane r of layer l."""
+    syndrome = 0
+    for index, row in enumerate(check_rows(shift, [column])):
+        syndrome |= (bin(row & HALF_TURN_PATTERN).count("1") & 1) << index
+    return syndrome
+
+
+def half_turn_near_pairs(shift):
+    """Pairs of columns whose half-turn syndromes differ in fewer than HALF_TURN_DISTANCE
+    checks, with the distance. At distance 0 a half turn of either column reads as a half turn
+    of the other under another message, so no decoder can tell them apart. At 32 the two
+    columns have the same layers and differ by one quarter of a shift in one of them."""
+    syndromes = [half_turn_syndrome(shift, column) for column in range(COLUMNS)]
+    pairs = []
+    for first in range(COLUMNS):
+        for second in range(first + 1, COLUMNS):
+            distance = bin(syndromes[first] ^ syndromes[second]).count("1")
+            if distance < HALF_TURN_DISTANCE:
+                pairs.append((first, second, distance))
+    return pairs
+
+
 # Search
 
+def full_rank(shift):
+    return (gf2_rank(check_rows(shift)) == EXPECTED_RANK
+            and gf2_rank(check_rows(shift, range(INFO_COLUMNS, COLUMNS))) == EXPECTED_RANK)
+
+
 def search(seed=SEED):
+    """Draws assignments and shift sets until both ranks are 510. Once an assignment has
+    passed, only its shifts are drawn again until no two half-turn syndromes lie closer than
+    HALF_TURN_DISTANCE, so the columns' layers, and with them the schedule, stay those of the
+    first passing draw."""
     rng = random.Random(seed)
     attempts = 0
     while True:
@@ -142,12 +181,13 @@ def search(seed=SEED):
         assignment = draw_assignment(rng)
         layers_of = column_layers(assignment)
         shift = draw_shifts(rng, layers_of)
-        if shift is None:
+        if shift is None or not full_rank(shift):
             continue
-        if gf2_rank(check_rows(shift)) != EXPECTED_RANK:
-            continue
-        if gf2_rank(check_rows(shift, range(INFO_COLUMNS, COLUMNS))) != EXPECTED_RANK:
-            continue
+        while half_turn_near_pairs(shift):
+            shift = None
+            while shift is None or not full_rank(shift):
+                attempts += 1
+                shift = draw_shifts(rng, layers_of)
         return shift, attempts
 
 
@@ -193,6 +233,11 @@ def check_matrix(shift):
             common = [c for c in range(COLUMNS) if shift[l1][c] >= 0 and shift[l2][c] >= 0]
             differences = [(shift[l1][c] - shift[l2][c]) % SIZE for c in common]
             assert len(set(differences)) == len(differences), (l1, l2)
+
+    pairs = half_turn_near_pairs(shift)
+    twins = [(first, second) for first, second, distance in pairs if distance == 0]
+    assert not twins, f"half turns of columns {twins} have the same syndrome"
+    assert not pairs, f"half-turn syndromes of (column, column, checks) {pairs} differ in fewer than {HALF_TURN_DISTANCE} checks"
 
     rank = gf2_rank(check_rows(shift))
     parity_rank = gf2_rank(check_rows(shift, range(INFO_COLUMNS, COLUMNS)))
@@ -363,11 +408,42 @@ def print_summary():
         print(f"layer {layer} write " + " ".join(f"{c:>2}" for c in write_order(layer)))
 
 
+def read_shift_table(path):
+    """Shift table in the layout that print_summary gives: a line per layer that starts with
+    L and the layer number, then 40 shifts or '.' for a zero block. Other lines are skipped."""
+    shift = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if not fields or fields[0] not in [f"L{layer}" for layer in range(LAYERS)]:
+                continue
+            if len(fields) != COLUMNS + 1:
+                raise ValueError(f"{path}: {fields[0]} has {len(fields) - 1} entries, not {COLUMNS}")
+            shift[int(fields[0][1:])] = [-1 if field == "." else int(field) for field in fields[1:]]
+    if sorted(shift) != list(range(LAYERS)):
+        raise ValueError(f"{path}: layers {sorted(shift)} instead of 0 to {LAYERS - 1}")
+    return [shift[layer] for layer in range(LAYERS)]
+
+
+def check_file(path):
+    """The matrix checks on a stored shift table; exit 0 only when every check passes."""
+    try:
+        check_matrix(read_shift_table(path))
+    except (AssertionError, ValueError) as error:
+        print(f"matrix check: FAIL, {path}: {error}")
+        return 1
+    print(f"matrix check: PASS, {path}")
+    return 0
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(prog="python3 -m model.matrix")
     parser.add_argument("--write-rtl", action="store_true", help="write the three ROM tables")
     parser.add_argument("--rtl-dir", default=os.path.join(os.path.dirname(__file__), "..", "rtl"))
+    parser.add_argument("--check", metavar="FILE", help="run the matrix checks on a stored shift table only")
     args = parser.parse_args(argv)
+    if args.check:
+        return check_file(args.check)
     print_summary()
     if args.write_rtl:
         write_rtl(os.path.normpath(args.rtl_dir))
