@@ -2,6 +2,7 @@
 
 import argparse
 import functools
+import itertools
 import os
 import random
 import sys
@@ -21,6 +22,8 @@ INFO_BITS = INFO_COLUMNS * SIZE
 EXPECTED_RANK = 510
 
 SEED = 2560
+# The shift set among those that pass every check, chosen by model.draw_study
+DRAW = 7
 
 ODD_PATTERNS = [(1, 3), (1, 4), (2, 4), (2, 5), (3, 5)]
 EVEN_PATTERNS = [(1, 3, 5)] * 2 + [(1, 2, 4), (2, 3, 4), (2, 4, 5)]
@@ -138,13 +141,42 @@ HALF_TURN_DISTANCE = 64
 HALF_TURN_PATTERN = sum(0b11 << (4 * symbol) for symbol in range(SIZE // 4))
 
 
-def half_turn_syndrome(shift, column):
-    """Syndrome of a half turn of one column (elements 4t and 4t+1 of every symbol inverted),
-    bit 64 l + r for lane r of layer l."""
+def pattern_syndrome(shift, column, pattern):
+    """Syndrome of inverting the elements of one column that are set in pattern, bit 64 l + r
+    for lane r of layer l."""
     syndrome = 0
     for index, row in enumerate(check_rows(shift, [column])):
-        syndrome |= (bin(row & HALF_TURN_PATTERN).count("1") & 1) << index
+        syndrome |= (bin(row & pattern).count("1") & 1) << index
     return syndrome
+
+
+def half_turn_syndrome(shift, column):
+    """Syndrome of a half turn of one column: elements 4t and 4t+1 of every symbol inverted."""
+    return pattern_syndrome(shift, column, HALF_TURN_PATTERN)
+
+
+def half_turn_triples(shift):
+    """A half turn of a column whose syndrome is that of quadrant bit b1 of every symbol of a
+    second column and bit b2 of a third, as (column, second, b1, third, b2). The three together
+    are then a codeword of weight 64, and a decoder that finds the half turn by local evidence
+    can settle on the word that this codeword turns it into. Such a pair of bit patterns is
+    what a quarter turn of each column flips in a message whose symbols all share one
+    quadrant."""
+    bit_syndromes = {}
+    for column in range(COLUMNS):
+        for bit in (0, 1):
+            pattern = sum(1 << (4 * symbol + bit) for symbol in range(SIZE // 4))
+            bit_syndromes[(column, bit)] = pattern_syndrome(shift, column, pattern)
+    sums = {}
+    for (first, second) in itertools.combinations(sorted(bit_syndromes), 2):
+        if first[0] != second[0]:
+            sums.setdefault(bit_syndromes[first] ^ bit_syndromes[second], []).append(first + second)
+    triples = []
+    for column in range(COLUMNS):
+        for second, b1, third, b2 in sums.get(half_turn_syndrome(shift, column), []):
+            if column not in (second, third):
+                triples.append((column, second, b1, third, b2))
+    return triples
 
 
 def half_turn_near_pairs(shift):
@@ -169,11 +201,16 @@ def full_rank(shift):
             and gf2_rank(check_rows(shift, range(INFO_COLUMNS, COLUMNS))) == EXPECTED_RANK)
 
 
-def search(seed=SEED):
+def slip_checks_pass(shift):
+    return not half_turn_near_pairs(shift) and not half_turn_triples(shift)
+
+
+def search(seed=SEED, draw=None):
     """Draws assignments and shift sets until both ranks are 510. Once an assignment has
-    passed, only its shifts are drawn again until no two half-turn syndromes lie closer than
-    HALF_TURN_DISTANCE, so the columns' layers, and with them the schedule, stay those of the
-    first passing draw."""
+    passed, only its shifts are drawn again, so the columns' layers, and with them the
+    schedule, stay those of the first passing draw. Of the shift sets that also pass the
+    half-turn checks, the search returns number `draw` (from 0), DRAW by default."""
+    draw = DRAW if draw is None else draw
     rng = random.Random(seed)
     attempts = 0
     while True:
@@ -183,12 +220,16 @@ def search(seed=SEED):
         shift = draw_shifts(rng, layers_of)
         if shift is None or not full_rank(shift):
             continue
-        while half_turn_near_pairs(shift):
+        passed = 0
+        while True:
+            if slip_checks_pass(shift):
+                if passed == draw:
+                    return shift, attempts
+                passed += 1
             shift = None
             while shift is None or not full_rank(shift):
                 attempts += 1
                 shift = draw_shifts(rng, layers_of)
-        return shift, attempts
 
 
 @functools.lru_cache(maxsize=None)
@@ -238,6 +279,8 @@ def check_matrix(shift):
     twins = [(first, second) for first, second, distance in pairs if distance == 0]
     assert not twins, f"half turns of columns {twins} have the same syndrome"
     assert not pairs, f"half-turn syndromes of (column, column, checks) {pairs} differ in fewer than {HALF_TURN_DISTANCE} checks"
+    triples = half_turn_triples(shift)
+    assert not triples, f"half turns equal quadrant bits of two other columns, (column, column, bit, column, bit) {triples}"
 
     rank = gf2_rank(check_rows(shift))
     parity_rank = gf2_rank(check_rows(shift, range(INFO_COLUMNS, COLUMNS)))
