@@ -23,7 +23,7 @@ EXPECTED_RANK = 510
 
 SEED = 2560
 # The shift set among those that pass every check, chosen by model.draw_study
-DRAW = 7
+DRAW = 9
 
 ODD_PATTERNS = [(1, 3), (1, 4), (2, 4), (2, 5), (3, 5)]
 EVEN_PATTERNS = [(1, 3, 5)] * 2 + [(1, 2, 4), (2, 3, 4), (2, 4, 5)]
@@ -155,30 +155,6 @@ def half_turn_syndrome(shift, column):
     return pattern_syndrome(shift, column, HALF_TURN_PATTERN)
 
 
-def half_turn_triples(shift):
-    """A half turn of a column whose syndrome is that of quadrant bit b1 of every symbol of a
-    second column and bit b2 of a third, as (column, second, b1, third, b2). The three together
-    are then a codeword of weight 64, and a decoder that finds the half turn by local evidence
-    can settle on the word that this codeword turns it into. Such a pair of bit patterns is
-    what a quarter turn of each column flips in a message whose symbols all share one
-    quadrant."""
-    bit_syndromes = {}
-    for column in range(COLUMNS):
-        for bit in (0, 1):
-            pattern = sum(1 << (4 * symbol + bit) for symbol in range(SIZE // 4))
-            bit_syndromes[(column, bit)] = pattern_syndrome(shift, column, pattern)
-    sums = {}
-    for (first, second) in itertools.combinations(sorted(bit_syndromes), 2):
-        if first[0] != second[0]:
-            sums.setdefault(bit_syndromes[first] ^ bit_syndromes[second], []).append(first + second)
-    triples = []
-    for column in range(COLUMNS):
-        for second, b1, third, b2 in sums.get(half_turn_syndrome(shift, column), []):
-            if column not in (second, third):
-                triples.append((column, second, b1, third, b2))
-    return triples
-
-
 def half_turn_near_pairs(shift):
     """Pairs of columns whose half-turn syndromes differ in fewer than HALF_TURN_DISTANCE
     checks, with the distance. At distance 0 a half turn of either column reads as a half turn
@@ -194,6 +170,43 @@ def half_turn_near_pairs(shift):
     return pairs
 
 
+def quadrant_bit_syndromes(shift):
+    """Syndrome of inverting quadrant bit b (element 4t + b) of every symbol of a column, by
+    (column, b)."""
+    syndromes = {}
+    for column in range(COLUMNS):
+        for bit in (0, 1):
+            pattern = sum(1 << (4 * symbol + bit) for symbol in range(SIZE // 4))
+            syndromes[(column, bit)] = pattern_syndrome(shift, column, pattern)
+    return syndromes
+
+
+def quadrant_bit_twins(shift):
+    """Pairs of columns and bits, (column, b1, column, b2), whose quadrant-bit patterns have
+    the same syndrome. The two patterns together are a codeword of weight 32, and a slip of
+    either column can end as the word that it turns the sent one into."""
+    syndromes = quadrant_bit_syndromes(shift)
+    return [first + second for first, second in itertools.combinations(sorted(syndromes), 2)
+            if syndromes[first] == syndromes[second]]
+
+
+def half_turn_triples(shift):
+    """A half turn of a column whose syndrome is that of quadrant bit b1 of a second column
+    and bit b2 of a third, as (column, second, b1, third, b2). The three together are then a
+    codeword of weight 64, and a half turn can end as the word that it turns the sent one into."""
+    syndromes = quadrant_bit_syndromes(shift)
+    sums = {}
+    for first, second in itertools.combinations(sorted(syndromes), 2):
+        if first[0] != second[0]:
+            sums.setdefault(syndromes[first] ^ syndromes[second], []).append(first + second)
+    triples = []
+    for column in range(COLUMNS):
+        for second, b1, third, b2 in sums.get(half_turn_syndrome(shift, column), []):
+            if column not in (second, third):
+                triples.append((column, second, b1, third, b2))
+    return triples
+
+
 # Search
 
 def full_rank(shift):
@@ -202,7 +215,7 @@ def full_rank(shift):
 
 
 def slip_checks_pass(shift):
-    return not half_turn_near_pairs(shift) and not half_turn_triples(shift)
+    return not (half_turn_near_pairs(shift) or quadrant_bit_twins(shift) or half_turn_triples(shift))
 
 
 def search(seed=SEED, draw=None):
@@ -279,6 +292,8 @@ def check_matrix(shift):
     twins = [(first, second) for first, second, distance in pairs if distance == 0]
     assert not twins, f"half turns of columns {twins} have the same syndrome"
     assert not pairs, f"half-turn syndromes of (column, column, checks) {pairs} differ in fewer than {HALF_TURN_DISTANCE} checks"
+    bit_twins = quadrant_bit_twins(shift)
+    assert not bit_twins, f"quadrant bits of (column, bit, column, bit) {bit_twins} have the same syndrome"
     triples = half_turn_triples(shift)
     assert not triples, f"half turns equal quadrant bits of two other columns, (column, column, bit, column, bit) {triples}"
 

@@ -4,6 +4,8 @@ codewords with transient slips, counted as recovered, lost, and wrong with a cle
     python3 -m model.slip_study noiseless --per-state 16 --seed 1
     python3 -m model.slip_study transient --codewords 2000 --es-n0 15 --seed 1
 
+With --matrix FILE the model decodes with a stored shift table instead, unchecked.
+
 The transient draw is that of ``python3 -m model --slips transient`` with the same seed and
 count, so its lost codewords are the failed codewords that that command prints.
 """
@@ -104,7 +106,12 @@ def main(argv=None):
     parser.add_argument("--codewords", type=int, default=2000)
     parser.add_argument("--es-n0", type=float, nargs="+", default=[15.0, 17.0])
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--matrix", metavar="FILE", help="a stored shift table instead of the search's")
     args = parser.parse_args(argv)
+    if args.matrix:
+        table = tuple(tuple(row) for row in matrix.read_shift_table(args.matrix))
+        matrix.base_matrix = lambda: table
+        print(f"shift table {args.matrix}")
     assert channel.check_state_table()
     return noiseless(args) if args.kind == "noiseless" else transient(args)
 
