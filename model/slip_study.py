@@ -1,7 +1,9 @@
-"""Slip recovery of the model: noiseless codewords with one slipped column, and noisy
-codewords with transient slips, counted as recovered, lost, and wrong with a clean parity check.
+"""Slip recovery of the model: noiseless codewords with one slipped column or with given
+columns slipped, and noisy codewords with transient slips, counted as recovered, lost, and
+wrong with a clean parity check.
 
     python3 -m model.slip_study noiseless --per-state 16 --seed 1
+    python3 -m model.slip_study columns --columns 20 21 22 --state 2 --codewords 64 --seed 2
     python3 -m model.slip_study transient --codewords 2000 --es-n0 15 --seed 1
 
 With --matrix FILE the model decodes with a stored shift table instead, unchecked.
@@ -71,6 +73,19 @@ def noiseless(args):
     return 0
 
 
+def columns(args):
+    rng = np.random.default_rng(args.seed)
+    codewords = encoder.encode(encoder.random_messages(rng, args.codewords))
+    states = np.zeros((args.codewords, matrix.COLUMNS), dtype=np.int64)
+    states[:, args.columns] = args.state
+    message_right, states_right, clean, _ = outcomes(noiseless_llrs(codewords, states), codewords, states)
+    recovered = int(np.count_nonzero(message_right & states_right))
+    wrong_clean = int(np.count_nonzero(~message_right & clean))
+    print(f"noiseless codewords with columns {args.columns} at state {args.state}, seed {args.seed}: "
+          f"{recovered} of {args.codewords} recovered, {wrong_clean} wrong with a clean parity check")
+    return 0
+
+
 def transient(args):
     rng = np.random.default_rng(args.seed)
     count = args.codewords
@@ -93,7 +108,7 @@ def transient(args):
         columns = collections.Counter()
         for index in wrong_clean:
             wrong = hard[index, :matrix.INFO_BITS] != codewords[index, :matrix.INFO_BITS]
-            columns[tuple(np.flatnonzero(wrong.reshape(-1, matrix.SIZE).any(axis=1)))] += 1
+            columns[tuple(int(c) for c in np.flatnonzero(wrong.reshape(-1, matrix.SIZE).any(axis=1)))] += 1
         spread = ", ".join(f"{list(key)} x{n}" for key, n in columns.most_common()) or "none"
         print(f"{es_n0:>8g}  {lost:>5}  {100 * lost / count:>5.1f}%  {len(wrong_clean):>27}  {spread}")
     return 0
@@ -101,7 +116,9 @@ def transient(args):
 
 def main(argv=None):
     parser = argparse.ArgumentParser(prog="python3 -m model.slip_study")
-    parser.add_argument("kind", choices=["noiseless", "transient"])
+    parser.add_argument("kind", choices=["noiseless", "columns", "transient"])
+    parser.add_argument("--columns", type=int, nargs="+", default=[20, 21, 22], help="slipped columns")
+    parser.add_argument("--state", type=int, default=2, help="their slip state")
     parser.add_argument("--per-state", type=int, default=16, help="messages per column and state")
     parser.add_argument("--codewords", type=int, default=2000)
     parser.add_argument("--es-n0", type=float, nargs="+", default=[15.0, 17.0])
@@ -113,7 +130,7 @@ def main(argv=None):
         matrix.base_matrix = lambda: table
         print(f"shift table {args.matrix}")
     assert channel.check_state_table()
-    return noiseless(args) if args.kind == "noiseless" else transient(args)
+    return {"noiseless": noiseless, "columns": columns, "transient": transient}[args.kind](args)
 
 
 if __name__ == "__main__":
