@@ -66,7 +66,8 @@
       "+test=stalls +seed=3 +set=slip_toggle",
       "+test=stalls +seed=4 +set=config_status",
       "+test=reset",
-      "+test=workload"
+      "+test=workload",
+      "+test=half_turns"
     ],
     "timescale": "1ns/1ps"
   },

@@ -20,6 +20,12 @@ CANDIDATES = 64
 MAX_BEATS = 250
 ONE_SLIP_STREAM = 8
 ONE_SLIP_STATES = (1, 2, 3)
+HALF_TURNS_STREAM = 9
+HALF_TURN = 2
+TRIPLE_COLUMNS = (20, 21, 22)
+PAIR_COLUMNS = (20, 22)
+TRIPLES = 3
+TRIPLE_CANDIDATES = 8
 
 
 # Codeword selection
@@ -192,40 +198,88 @@ def one_slip_set(rng):
     expected output comes from the messages and the states, not from the decoder."""
     plan = [(column, state) for column in range(matrix.COLUMNS) for state in ONE_SLIP_STATES]
     messages = encoder.random_messages(rng, len(plan))
-    codewords = encoder.encode(messages)
     states = np.zeros((len(plan), matrix.COLUMNS), dtype=np.int64)
     for index, (column, state) in enumerate(plan):
         states[index, column] = state
+    return noiseless_beats(messages, states)
 
-    # Channel without noise, quantized to +-7
+
+def half_turns_set(rng):
+    """Noiseless codewords with half-turned columns. Columns 20 to 22 turned together come
+    first, then column 20 alone under a message A and column 22 alone under a message B that
+    differs from A in the quadrant bits of both columns. Were the half turns of columns 20 and
+    22 to share a syndrome, the last two codewords would have the same LLRs."""
+    first = encoder.random_messages(rng, 1)[0]
+    second = first.copy()
+    for column in PAIR_COLUMNS:
+        second[quadrant_elements(column)] ^= 1
+
+    # Triple half turns
+    # A message is kept only when the model's decode leaves no check unsatisfied. Some
+    # triples end with unsatisfied checks, which the status beats report, while the set is
+    # there to catch a wrong message behind a clean parity check.
+    candidates = encoder.random_messages(rng, TRIPLE_CANDIDATES)
+    states = np.zeros((TRIPLE_CANDIDATES, matrix.COLUMNS), dtype=np.int64)
+    states[:, list(TRIPLE_COLUMNS)] = HALF_TURN
+    result = decoder.decode(noiseless_llrs(encoder.encode(candidates), states))
+    kept = np.flatnonzero(result.unsatisfied == 0)[:TRIPLES]
+    if len(kept) < TRIPLES:
+        raise RuntimeError("too few triple half turns end with every check satisfied")
+
+    messages = np.concatenate([candidates[kept], [first, second]])
+    states = np.zeros((len(messages), matrix.COLUMNS), dtype=np.int64)
+    states[:TRIPLES, list(TRIPLE_COLUMNS)] = HALF_TURN
+    for index, column in enumerate(PAIR_COLUMNS):
+        states[TRIPLES + index, column] = HALF_TURN
+    return noiseless_beats(messages, states)
+
+
+def quadrant_elements(column):
+    """Message or code bit indices of elements 4t and 4t+1 of a column."""
+    symbols = matrix.SIZE * column + 4 * np.arange(matrix.SIZE // 4)
+    return np.concatenate([symbols, symbols + 1])
+
+
+def noiseless_llrs(codewords, states):
+    """The channel without noise, quantized to +-7."""
     n0 = channel.SYMBOL_ENERGY / 10 ** (SLIP_ES_N0_DB / 10)
     symbols = channel.apply_slips(channel.modulate(codewords), states)
     llr = channel.quantize(channel.max_log_llr(symbols, n0), channel.DEFAULT_SCALE)
-    llr = llr.reshape(-1, matrix.COLUMNS, matrix.SIZE)
-    check_one_slip_llrs(llr, codewords, plan)
+    return llr.reshape(-1, matrix.COLUMNS, matrix.SIZE)
+
+
+def noiseless_beats(messages, states):
+    """Input beats of the slipped noiseless codewords, and as their expected output the sent
+    messages with every check satisfied and the applied slip states."""
+    codewords = encoder.encode(messages)
+    llr = noiseless_llrs(codewords, states)
+    check_slipped_llrs(llr, codewords, states)
 
     beats = []
     outputs = []
-    for index in range(len(plan)):
+    for index in range(len(messages)):
         beats += stream.codeword_beats(llr[index])
         outputs += sent_output_beats(messages[index], states[index])
     return beats, outputs
 
 
-def check_one_slip_llrs(llr, codewords, plan):
-    """Unslipped bits read +-7 by the bit, and the slipped column's quadrant pairs undo to the
-    sent bits through the state table."""
+def check_slipped_llrs(llr, codewords, states):
+    """Bits of unslipped columns read +-7 by the bit, and the quadrant pairs of every slipped
+    column undo to the sent bits through the state table."""
     sent = np.where(codewords == 1, -channel.LLR_MAX, channel.LLR_MAX).reshape(llr.shape)
-    for index, (column, state) in enumerate(plan):
-        others = np.arange(matrix.COLUMNS) != column
-        assert np.array_equal(llr[index, others], sent[index, others]), (column, state)
-        received = llr[index, column].reshape(-1, 4)
-        transmitted = sent[index, column].reshape(-1, 4)
-        bit0, bit1 = channel.state_table(received[:, 0], received[:, 1], state)
-        assert np.array_equal(bit0, transmitted[:, 0]), (column, state)
-        assert np.array_equal(bit1, transmitted[:, 1]), (column, state)
-        assert np.array_equal(received[:, 2:], transmitted[:, 2:]), (column, state)
-        assert not np.array_equal(received[:, :2], transmitted[:, :2]), (column, state)
+    for index in range(len(llr)):
+        slipped = states[index] != 0
+        assert np.array_equal(llr[index, ~slipped], sent[index, ~slipped]), index
+        for column in np.flatnonzero(slipped):
+            state = int(states[index, column])
+            label = (index, int(column), state)
+            received = llr[index, column].reshape(-1, 4)
+            transmitted = sent[index, column].reshape(-1, 4)
+            bit0, bit1 = channel.state_table(received[:, 0], received[:, 1], state)
+            assert np.array_equal(bit0, transmitted[:, 0]), label
+            assert np.array_equal(bit1, transmitted[:, 1]), label
+            assert np.array_equal(received[:, 2:], transmitted[:, 2:]), label
+            assert not np.array_equal(received[:, :2], transmitted[:, :2]), label
 
 
 def sent_output_beats(message, states):
@@ -262,8 +316,14 @@ SETS = [
      "then a status request"),
 ]
 
-ONE_SLIP = ("one_slip", one_slip_set,
-            "120 noiseless codewords, each with one slipped column, every column under states 1 to 3")
+# Sets whose expected output does not come from the decoder, with their random streams
+NOISELESS_SETS = [
+    ("one_slip", one_slip_set, ONE_SLIP_STREAM,
+     "120 noiseless codewords, each with one slipped column, every column under states 1 to 3"),
+    ("half_turns", half_turns_set, HALF_TURNS_STREAM,
+     "five noiseless codewords with half turns, three of them in columns 20 to 22 together, then "
+     "one in column 20 and one in column 22 under messages that differ in both columns' quadrant bits"),
+]
 
 
 # Files
@@ -308,7 +368,7 @@ def main(argv=None):
     parser = argparse.ArgumentParser(prog=COMMAND)
     parser.add_argument("--directory", default=CASES)
     parser.add_argument("--seed", type=int, default=2025)
-    parser.add_argument("--set", choices=[name for name, _, _ in SETS] + [ONE_SLIP[0]],
+    parser.add_argument("--set", choices=[item[0] for item in SETS + NOISELESS_SETS],
                         help="write only this set's two files, leaving the other sets and README.rst as they are")
     args = parser.parse_args(argv)
 
@@ -325,10 +385,10 @@ def main(argv=None):
         for note in describe(engine):
             print(f"  {note}")
 
-    # Set whose expected output does not come from the decoder
-    if args.set in (None, ONE_SLIP[0]):
-        name, build, text = ONE_SLIP
-        beats, outputs = build(np.random.default_rng([args.seed, ONE_SLIP_STREAM]))
+    for name, build, number, text in NOISELESS_SETS:
+        if args.set not in (None, name):
+            continue
+        beats, outputs = build(np.random.default_rng([args.seed, number]))
         write_files(args.directory, name, beats, outputs)
         summary.append((name, text, len(beats), len(outputs)))
         print(f"{name}: {len(beats)} input beats, {len(outputs)} output beats")
@@ -378,6 +438,15 @@ noise (+7 for a 0 bit, -7 for a 1 bit) with one column rotated, and its expected
 the sent message with every parity check satisfied and the applied slip states.
 ``{COMMAND} --set one_slip`` writes its two files alone, as ``--set NAME``
 does for any other set.
+
+The half_turns set is built in the same way from half turns (state 2). Its first three
+codewords have columns 20, 21 and 22 turned together, and their messages were kept only when
+the model's decode ends with every check satisfied. A few such codewords end with unsatisfied
+checks, which the status beats report, while the set is there to catch a wrong message behind
+a clean parity check. The last two codewords have column 20 alone turned under one message and
+column 22 alone under a second one, which differs from the first in the 32 quadrant bits of
+both columns. Were the half turns of the two columns to share a syndrome, these two codewords
+would carry the same LLRs, and at most one of them could come out right.
 
 {chr(10).join(table)}
 """

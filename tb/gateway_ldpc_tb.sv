@@ -368,22 +368,41 @@ module gateway_ldpc_tb;
         end
     endtask
 
-    // One-slip labels
-    // Each codeword's slipped column and state come from its expected status beats.
-    bit one_slip_labels = 1'b0;
+    // Slip labels
+    // Each codeword's slipped columns and states come from its expected status beats, two
+    // bits a column as in those beats.
+    bit slip_labels = 1'b0;
+    bit several_slips = 1'b0;
     int slip_codewords = 0;
-    int slipped_column [0:MAX_SLIP_CODEWORDS-1];
-    int slipped_state [0:MAX_SLIP_CODEWORDS-1];
+    logic [79:0] codeword_states [0:MAX_SLIP_CODEWORDS-1];
     bit codeword_wrong [0:MAX_SLIP_CODEWORDS-1];
+
+    function automatic int slip_state(input int codeword, input int column);
+        return int'(codeword_states[codeword][2 * column +: 2]);
+    endfunction
+
+    function automatic string slip_label(input int codeword);
+        string label;
+
+        label = "";
+        for (int c = 0; c < COLUMNS; c++) begin
+            if (slip_state(codeword, c) != 0) begin
+                if (label != "") begin
+                    label = {label, ", "};
+                end
+                label = {label, $sformatf("column %0d state %0d", c, slip_state(codeword, c))};
+            end
+        end
+        return label;
+    endfunction
 
     task automatic report_slip_mismatch(input logic [67:0] beat, input logic [67:0] expected);
         int codeword;
 
         codeword = expected_index / OUTPUT_BEATS;
         codeword_wrong[codeword] = 1'b1;
-        fail($sformatf("output beat %0d (codeword %0d beat %0d, column %0d state %0d) is %h, expected %h",
-                       expected_index, codeword, expected_index % OUTPUT_BEATS,
-                       slipped_column[codeword], slipped_state[codeword], beat, expected));
+        fail($sformatf("output beat %0d (codeword %0d beat %0d, %s) is %h, expected %h",
+                       expected_index, codeword, expected_index % OUTPUT_BEATS, slip_label(codeword), beat, expected));
     endtask
 
     task automatic accept_output(input logic [67:0] beat);
@@ -421,7 +440,7 @@ module gateway_ldpc_tb;
             mask[63:0] = ~REPLY_TIMING_MASK;
         end
         if ((beat & mask) !== (expected & mask)) begin
-            if (one_slip_labels) begin
+            if (slip_labels) begin
                 report_slip_mismatch(beat, expected);
             end else begin
                 fail($sformatf("output beat %0d is %h, expected %h", expected_index, beat, expected));
@@ -801,11 +820,12 @@ module gateway_ldpc_tb;
         wait_cycles(50);
     endtask
 
-    // One-slip set against its own input
+    // Slipped set against its own input
     // Every LLR must be +7 or -7. The expected data beats must be the signs of the input
-    // LLRs, with the quadrant pairs (a, b) of the slipped column turned back by the state
-    // table, and the status beats must give that column alone, parity satisfied and no
-    // unsatisfied check. A set that fails here ends the run before anything is sent.
+    // LLRs, with the quadrant pairs (a, b) of every slipped column turned back by the state
+    // table, and the status beats must give parity satisfied, no unsatisfied check and one
+    // to max_slips slipped columns. A set that fails here ends the run before anything is
+    // sent.
     function automatic logic [1:0] sent_quadrant_bits(input logic [3:0] a, input logic [3:0] b, input int state);
         case (state)
             1: return {~a[3], b[3]};
@@ -815,10 +835,11 @@ module gateway_ldpc_tb;
         endcase
     endfunction
 
-    task automatic label_one_slip_set();
+    task automatic label_slip_set(input string name, input int max_slips);
         int errors;
         int slips;
-        int state;
+        int fewest_slips;
+        int most_slips;
         logic [63:0] low;
         logic [63:0] high;
         logic [255:0] column_word;
@@ -826,10 +847,12 @@ module gateway_ldpc_tb;
         logic [3:0] llr;
 
         errors = 0;
+        fewest_slips = COLUMNS;
+        most_slips = 0;
         slip_codewords = expected_count / OUTPUT_BEATS;
         if (slip_codewords == 0 || slip_codewords > MAX_SLIP_CODEWORDS || expected_count != slip_codewords * OUTPUT_BEATS
             || input_count != slip_codewords * COLUMNS) begin
-            fail($sformatf("one_slip set: %0d input and %0d output beats do not make whole codewords", input_count, expected_count));
+            fail($sformatf("%s set: %0d input and %0d output beats do not make whole codewords", name, input_count, expected_count));
             finish_run();
         end
 
@@ -839,28 +862,28 @@ module gateway_ldpc_tb;
             // Status beats
             low = expected_beats[OUTPUT_BEATS * k + DATA_BEATS][63:0];
             high = expected_beats[OUTPUT_BEATS * k + DATA_BEATS + 1][63:0];
+            codeword_states[k] = {high[15:0], low};
             slips = 0;
             for (int c = 0; c < COLUMNS; c++) begin
-                state = c < 32 ? int'(low[2 * c +: 2]) : int'(high[2 * c - 64 +: 2]);
-                if (state != 0) begin
+                if (slip_state(k, c) != 0) begin
                     slips++;
-                    slipped_column[k] = c;
-                    slipped_state[k] = state;
                 end
             end
-            if (slips != 1 || high[63:16] != 48'd1
+            if (slips < 1 || slips > max_slips || high[63:16] != 48'd1
                 || expected_beats[OUTPUT_BEATS * k + DATA_BEATS][67:64] != 4'h1
                 || expected_beats[OUTPUT_BEATS * k + DATA_BEATS + 1][67:64] != 4'h5) begin
-                fail($sformatf("one_slip set: codeword %0d has status beats %h %h", k,
+                fail($sformatf("%s set: codeword %0d has status beats %h %h", name, k,
                                expected_beats[OUTPUT_BEATS * k + DATA_BEATS], expected_beats[OUTPUT_BEATS * k + DATA_BEATS + 1]));
                 errors++;
                 continue;
             end
+            fewest_slips = slips < fewest_slips ? slips : fewest_slips;
+            most_slips = slips > most_slips ? slips : most_slips;
 
             // LLRs and data beats
             for (int c = 0; c < COLUMNS; c++) begin
                 if (input_beats[COLUMNS * k + c][257:256] != (c == 0 ? 2'd3 : 2'd0)) begin
-                    fail($sformatf("one_slip set: input beat %0d has type %0d", COLUMNS * k + c, input_beats[COLUMNS * k + c][257:256]));
+                    fail($sformatf("%s set: input beat %0d has type %0d", name, COLUMNS * k + c, input_beats[COLUMNS * k + c][257:256]));
                     errors++;
                 end
                 column_word = input_beats[COLUMNS * k + c][255:0];
@@ -868,33 +891,40 @@ module gateway_ldpc_tb;
                     llr = column_word[4 * e +: 4];
                     sent[e] = llr[3];
                     if (llr != 4'h7 && llr != 4'h9) begin
-                        fail($sformatf("one_slip set: codeword %0d column %0d element %0d has LLR %0d", k, c, e, $signed(llr)));
+                        fail($sformatf("%s set: codeword %0d column %0d element %0d has LLR %0d", name, k, c, e, $signed(llr)));
                         errors++;
                         break;
                     end
                 end
-                if (c == slipped_column[k]) begin
+                if (slip_state(k, c) != 0) begin
                     for (int t = 0; t < 16; t++) begin
-                        sent[4 * t +: 2] = sent_quadrant_bits(column_word[16 * t +: 4], column_word[16 * t + 4 +: 4], slipped_state[k]);
+                        sent[4 * t +: 2] = sent_quadrant_bits(column_word[16 * t +: 4], column_word[16 * t + 4 +: 4], slip_state(k, c));
                     end
                 end
                 if (c < DATA_BEATS && expected_beats[OUTPUT_BEATS * k + c] !== {4'h0, sent}) begin
-                    fail($sformatf("one_slip set: codeword %0d (column %0d state %0d) expects %h at beat %0d, its input sent %h",
-                                   k, slipped_column[k], slipped_state[k], expected_beats[OUTPUT_BEATS * k + c], c, {4'h0, sent}));
+                    fail($sformatf("%s set: codeword %0d (%s) expects %h at beat %0d, its input sent %h",
+                                   name, k, slip_label(k), expected_beats[OUTPUT_BEATS * k + c], c, {4'h0, sent}));
                     errors++;
                 end
             end
         end
 
         if (errors > 0) begin
-            fail($sformatf("one_slip set: %0d errors, nothing sent", errors));
+            fail($sformatf("%s set: %0d errors, nothing sent", name, errors));
             finish_run();
         end
-        $display("one_slip set: %0d codewords, each with one slipped column, checked against its input", slip_codewords);
-        one_slip_labels = 1'b1;
+        if (max_slips == 1) begin
+            $display("%s set: %0d codewords, each with one slipped column, checked against its input", name, slip_codewords);
+        end else begin
+            $display("%s set: %0d codewords, each with %0d to %0d slipped columns, checked against its input",
+                     name, slip_codewords, fewest_slips, most_slips);
+        end
+        several_slips = most_slips > 1;
+        slip_labels = 1'b1;
     endtask
 
-    task automatic report_one_slip();
+    // Summary of wrong codewords
+    task automatic report_slip_set(input string name);
         int wrong;
         string states;
 
@@ -902,16 +932,24 @@ module gateway_ldpc_tb;
         for (int k = 0; k < slip_codewords; k++) begin
             wrong += codeword_wrong[k];
         end
-        $display("one_slip: %0d of %0d codewords wrong", wrong, slip_codewords);
+        $display("%s: %0d of %0d codewords wrong", name, wrong, slip_codewords);
+        if (several_slips) begin
+            for (int k = 0; k < slip_codewords; k++) begin
+                if (codeword_wrong[k]) begin
+                    $display("%s: codeword %0d wrong, %s", name, k, slip_label(k));
+                end
+            end
+            return;
+        end
         for (int c = 0; c < COLUMNS; c++) begin
             states = "";
             for (int k = 0; k < slip_codewords; k++) begin
-                if (codeword_wrong[k] && slipped_column[k] == c) begin
-                    states = {states, $sformatf(" %0d", slipped_state[k])};
+                if (codeword_wrong[k] && slip_state(k, c) != 0) begin
+                    states = {states, $sformatf(" %0d", slip_state(k, c))};
                 end
             end
             if (states != "") begin
-                $display("one_slip: column %0d wrong at state%s", c, states);
+                $display("%s: column %0d wrong at state%s", name, c, states);
             end
         end
     endtask
@@ -1014,18 +1052,18 @@ module gateway_ldpc_tb;
                 reset_phase(1'b1);
             end
 
-            // The set runs far past the watchdog's total, so the limit grows by two codeword
-            // spacings for each codeword, enough for 32 lanes.
-            "one_slip": begin
-                load_set("one_slip");
-                label_one_slip_set();
+            // The one_slip set runs far past the watchdog's total, so the limit grows by two
+            // codeword spacings for each codeword, enough for 32 lanes.
+            "one_slip", "half_turns": begin
+                load_set(test_name);
+                label_slip_set(test_name, test_name == "one_slip" ? 1 : COLUMNS);
                 total_cycle_limit = WATCHDOG_TOTAL_CYCLES + 2 * CODEWORD_CYCLES_LIMIT * slip_codewords;
                 compare_enable = 1'b1;
                 send_beats(0, input_count);
                 wait_outputs(expected_count);
                 wait_cycles(200);
                 check_complete();
-                report_one_slip();
+                report_slip_set(test_name);
             end
 
             "workload": begin
