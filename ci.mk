@@ -9,6 +9,10 @@ CI_OUT = $(BUILD_DIR)/ci
 model-check:
 	@mkdir -p $(CI_OUT)/roms $(CI_OUT)/cases
 	python3 -m model.matrix > $(CI_OUT)/matrix.txt
+	@python3 -m model.matrix --check tests/cases/checks/matrix_half_turn_twins.txt > $(CI_OUT)/matrix_twins.txt; \
+		status=$$?; cat $(CI_OUT)/matrix_twins.txt; \
+		if [ $$status -eq 0 ] || ! grep -q 'half turns of columns \[(20, 22)\] have the same syndrome' $(CI_OUT)/matrix_twins.txt; then \
+			echo "model-check: the matrix checks did not reject the table with twin half turns"; exit 1; fi
 	python3 -m model.matrix --write-rtl --rtl-dir $(CI_OUT)/roms > /dev/null
 	for file in $(CI_OUT)/roms/*.v; do cmp $$file rtl/$$(basename $$file) || exit 1; done
 	python3 -m model.vectors --directory $(CI_OUT)/cases > /dev/null
@@ -20,9 +24,6 @@ function-check:
 	signoff run signoff/$(DESIGN)_low_power.toml --only design,bench,coverage,mutants --out $(CI_OUT)/signoff_function_low_power
 
 # Noiseless codewords with one slipped column, on an RTL copy
-# The run stands apart from the sign-off's bench because some half turns are
-# not recovered (specification, Slip node). It fails on them, and the landing
-# goes on only while signoff/pending lists the miss under one_slip.
 ONE_SLIP_DIR = $(CI_OUT)/one_slip
 
 one_slip_run = mkdir -p $(ONE_SLIP_DIR)/$(2) && sed 's\#^rtl/\#$(abspath $(1))/\#' rtl/files.f > $(ONE_SLIP_DIR)/$(2)/files.f && \
@@ -45,10 +46,7 @@ one-slip-low-power: source-low-power
 ci:
 	$(MAKE) model-check
 	$(MAKE) function-check
-	@for target in one-slip one-slip-low-power; do \
-		$(MAKE) --no-print-directory $$target || { grep -q '^one_slip[[:space:]]' signoff/pending && \
-			echo "$$target: the miss is listed in signoff/pending under one_slip"; } || exit 1; \
-	done
+	$(MAKE) one-slip one-slip-low-power
 	$(MAKE) lockstep-low-power gates-open-low-power gate-pulse-low-power
 	$(MAKE) lockstep-1600-low-power gates-open-1600-low-power gate-pulse-1600-low-power
 	$(MAKE) -j 5 --output-sync=recurse ci-flow ci-flow-1600 ci-flow-low-power ci-flow-1600-low-power ci-flow-compact
