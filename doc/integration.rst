@@ -3,7 +3,7 @@ Gateway-LDPC integration notes
 
 Gateway-LDPC is one LDPC decoder engine of the 100G coherent access DSP, delivered as a flat hard macro in ASAP7 that runs at 1.41 GHz, or at 1.6 GHz in its second grade. The DSP places 96 copies in its engine array after the demapper. Each copy takes channel LLRs on its west edge, returns decoded bits on its east edge and has its test pins on the south edge. These notes are for the owner of the DSP's top level. The behaviour at the ports is specified in ``doc/interface.rst``, and the design, floorplan and clocking in ``doc/specification.rst``.
 
-This is release 2. Releases 2.1 to 2.5 are releases 1.1 to 1.5 laid out anew from RTL whose slip node recovers more slipped codewords (Known limits). Each keeps the ports, outline, pin places and order, macro places, M7 bands, port budgets and view files of the release it replaces, so the top takes it in that release's place, and the release notes give its sign-off figures. The figures in the sections below were measured on the 1.x layouts and are not repeated for 2.x. Release 1.1, and with it 2.1, is the routed database of the 1.41 GHz flow with one ECO, which times ``scan_en`` through the handover between shift and capture (``eco/README.rst``). The layout figures below come from run 021, in which ``make signoff`` built commit 94a4574 from a fresh clone, and the sign-off figures from run 022, the release run on that same build.
+This is release 3. Releases 3.1 to 3.5 are releases 1.1 to 1.5 laid out anew, one for one, from RTL whose slip node recovers more slipped codewords and whose code has new shifts (Known limits). The shifts are the specification's code (specification, Code), so the encoder at the far end must use release 3's matrix, which ``python3 -m model.matrix`` prints, and a codeword of the release 1 and 2 code does not decode. Each part keeps the ports, outline, pin places and order, macro places, M7 bands, port budgets and view files of the release it replaces, so the top takes it in that release's place, and the release notes give its sign-off figures. The figures in the sections below were measured on the 1.x layouts and are not repeated for 3.x. Release 1.1, and with it 3.1, is the routed database of the 1.41 GHz flow with one ECO, which times ``scan_en`` through the handover between shift and capture (``eco/README.rst``). The layout figures below come from run 021, in which ``make signoff`` built commit 94a4574 from a fresh clone, and the sign-off figures from run 022, the release run on that same build.
 
 The 1.6 GHz grade
 -----------------
@@ -352,7 +352,7 @@ The engine takes a codeword every 2,109 cycles at 64 lanes, 1.495 us at 709 ps. 
 Known limits
 ------------
 
-- Slip recovery. The slip node recovers codewords in which a few columns slip. Of noiseless codewords with one slipped column, it recovered every quarter turn (320 of 320) and 153 of 160 half turns in the model (run M03). A half turn of column 20 cannot be told from one of column 22 under another message, because the quadrant bits of the two columns together form a codeword, so the engine may return the other message with a clean parity check. With transient slips of one to three columns it lost 6.7% of 2,000 codewords at 15 dB and 7.0% at 17 dB (run M03), and it cannot recover a codeword in which most columns are slipped (run M01).
+- Slip recovery. The slip node recovers codewords in which a few columns slip. Of noiseless codewords with one slipped column, 16 messages for every column and state, it recovered every quarter turn and 638 of 640 half turns in the model, and neither loss passed the parity check. With columns 20 to 22 half-turned together it recovered 54 of 64 codewords. With transient slips of one to three columns it lost 6.5% of 2,000 codewords at 15 dB and 5.0% at 17 dB, and 4 and 1 of those came out as a wrong message with a clean parity check (run M04). It cannot recover a codeword in which most columns are slipped (run M01).
 - Equivalence. The routed netlist is proved equal to the RTL only from power-ups in which every register copy of placement holds its original's value. Five copies behind the slip clock gate can keep a different power-up value until the gate first opens, and such power-ups are outside the proof.
 - DRC. Sign-off's DRC deck judged 76 of the die's 378 windows of 10 um in run 022. The windows outside that draw were not judged.
 - The views have not been read by a top-level flow.

@@ -40,7 +40,10 @@ The model fixes the assignment of columns to these patterns and the 160 shift va
 
 - row and column weights, and the column sets of layers 0, 6 and 7;
 - no 4-cycle: for any two layers l1, l2 and columns c1, c2 that meet in all four blocks, ``s(l1,c1) - s(l1,c2)`` and ``s(l2,c1) - s(l2,c2)`` differ mod 64;
-- rank. Layers 0 and 6 cover the same columns, so their rows add up to the same word, and the rows of layers 1 to 5 add up to the rows of layer 7. H therefore has rank 510 at most. The search accepts only shift sets for which H and its parity part (columns 32 to 39, a 512 x 512 matrix) both have rank exactly 510, so every 2,048-bit message has a codeword.
+- rank. Layers 0 and 6 cover the same columns, so their rows add up to the same word, and the rows of layers 1 to 5 add up to the rows of layer 7. H therefore has rank 510 at most. The search accepts only shift sets for which H and its parity part (columns 32 to 39, a 512 x 512 matrix) both have rank exactly 510, so every 2,048-bit message has a codeword;
+- slips. A half turn of a column inverts its quadrant bits (elements 4t and 4t + 1, see Slip node), and in each of the column's layers the syndrome of that pattern depends only on the shift mod 4. The half-turn syndromes of two columns must differ in at least 64 checks. At 0 the two half turns read the same under two messages, and at 32 (the same layers, one shift a quarter apart) the slip node took one for the other. The syndromes of the quadrant-bit patterns (bit b of every symbol of a column) must all differ, since two equal ones add up to a codeword of weight 32. No half-turn syndrome may equal the sum of those of one quadrant bit of two other columns, a codeword of weight 64. A slip ended as a wrong message with a clean parity check on both kinds of codeword in the model.
+
+The search keeps the first assignment whose shifts reach both ranks, and then draws only new shift sets for it, so the layers of every column and the schedule below follow from the assignment alone. Of the shift sets that pass every check, it takes number 9 (``DRAW``, counted from 0). Among the first 14, it and one other recovered the most noiseless codewords with half turns in the model, and it lost fewer codewords with transient slips (run M04).
 
 The encoder solves ``H_p p = H_i m`` over GF(2). Two parity bits are free (the non-pivot columns of the parity part after Gaussian elimination in column order), and the encoder sets them to 0. The free bits are code bits 2,239 (column 34, element 63) and 2,559 (column 39, element 63). The model prints the matrix, the rank and the two free bits, and asserts ``H c = 0`` for every generated codeword. ``model/matrix.py`` writes the schedule ROM and column ROM of the RTL from the same data.
 
@@ -132,7 +135,7 @@ Finally, for each quadrant bit:
 
 Half turns wait until iteration 3. A half turn inverts all 32 quadrant bits of a column at full strength, and the columns that share its checks get messages against their own channel LLRs on the same bits. In a noiseless codeword such a column has exactly the evidence of the slipped one, mirrored, so in iteration 0 the node cannot tell them apart, and healthy columns used to turn with the slipped one. By iteration 3 the checks have corrected most of the slipped column's bits and its evidence stands out. The division by four in step 5 keeps a belief soft. The 32 evidence terms of a column come largely from the same few slipped columns, so their sum overstates how sure the column is, and a soft belief leaves a doubtful quadrant bit near 0 instead of turning it fully.
 
-Some half turns cannot be recovered. The quadrant bits of columns 20 and 22 together form a codeword, so a half turn of column 20 gives the same channel LLRs as a half turn of column 22 under another message, and no decoder can tell the two apart. The node may then return the other message with a clean parity check. A half turn of column 21 reads the same as one of columns 20 to 22, and the node takes column 21 alone. A few half turns of other columns end with a wrong word too (run M03). A quarter turn has no such twin, since every other reading of its LLRs needs a second slipped column.
+The node decides each column from local evidence, so a few slipped codewords still end with a wrong word although no half turn has a twin in the code (Code). In the model, with 16 messages for every column and state, 2 of 640 single half turns were lost, neither with a clean parity check, and every quarter turn was recovered. With columns 20 to 22 half-turned together, 13 of 16 codewords were recovered (run M04).
 
 With slip disabled for a codeword, the node passes ``P_new`` unchanged and stores nothing, and every slip estimate of that codeword reads 0.
 
@@ -572,7 +575,7 @@ Hold repair was the largest addition after placement. At the fast corner, with 8
 RTL freeze
 ----------
 
-The RTL in ``rtl/`` was frozen at commit 917d1bb, which runs 011 and 012 took through routing and sign-off, and releases 1.0 to 1.5 carry it. It changed once after the freeze, at commit 0e1eed2, for the slip node and write-back of run M03, which releases 2.1 to 2.5 carry. The macro models in ``macros/`` are simulation models and no part of the netlist. They changed once after the freeze, at commit 08d2269, so that their read data is unknown after an edge without a read, as in the kit's own views (``doc/design_review.rst``). From the freeze on, the RTL changes only for a reason that a report, a review finding or a failing test gives, and the run record that makes the change states it. The outline is frozen with the RTL (see Outline), and the floorplan takes each part's frozen outline as a setting (``FLOW_DIE_HEIGHT``).
+The RTL in ``rtl/`` was frozen at commit 917d1bb, which runs 011 and 012 took through routing and sign-off, and releases 1.0 to 1.5 carry it. It changed twice after the freeze: at commit 0e1eed2 for the slip node and write-back of run M03, and at commit e54c515 for the shifts of run M04 in its generated ROMs. Releases 3.1 to 3.5 carry both. The macro models in ``macros/`` are simulation models and no part of the netlist. They changed once after the freeze, at commit 08d2269, so that their read data is unknown after an edge without a read, as in the kit's own views (``doc/design_review.rst``). From the freeze on, the RTL changes only for a reason that a report, a review finding or a failing test gives, and the run record that makes the change states it. The outline is frozen with the RTL (see Outline), and the floorplan takes each part's frozen outline as a setting (``FLOW_DIE_HEIGHT``).
 
 Speed grade 1600
 ----------------
