@@ -67,7 +67,7 @@ def neighbour_terms(previous, column, penalty):
     return terms
 
 
-def slip_node(posterior_word, llr_column, previous, column, penalty, iteration):
+def slip_node(posterior_word, llr_column, previous, column, penalty, barred):
     """Posterior word to write back and the column's new belief."""
     lam = rotated_llrs(llr_column)
     quadrant = np.stack([posterior_word[:, 0::4], posterior_word[:, 1::4]], axis=-1)
@@ -78,8 +78,7 @@ def slip_node(posterior_word, llr_column, previous, column, penalty, iteration):
     # A half-turned column gives the columns that share its checks the same evidence as its
     # own, so no column takes a half turn before the word has settled.
     terms = neighbour_terms(previous, column, penalty)
-    if iteration < HALF_TURN_ITERATION:
-        terms[:, 2] = BARRED_HALF_TURN_TERM
+    terms[:, 2] = np.where(barred, BARRED_HALF_TURN_TERM, terms[:, 2])
 
     agreement = halve(np.abs(evidence[:, None] + lam)).sum(axis=(2, 3))
     raw = (agreement + terms) >> BELIEF_SHIFT
@@ -171,14 +170,26 @@ def slip_layer(column):
     return 6 if column % 2 else 7
 
 
-def decode(llr, penalty=DEFAULT_PENALTY, slip_enable=True, iterations=matrix.ITERATIONS):
-    """Decodes channel LLRs of shape (count, 40, 64) or (40, 64)."""
+def slip_word(iteration, column):
+    """Position of a column's slip update in the codeword's sequence of slip words: layer 6's
+    write order, then layer 7's, in every iteration."""
+    layer = slip_layer(column)
+    first = 0 if layer == 6 else len(matrix.write_order(6))
+    return iteration * matrix.COLUMNS + first + matrix.write_order(layer).index(column)
+
+
+def decode(llr, penalty=DEFAULT_PENALTY, slip_enable=True, iterations=matrix.ITERATIONS,
+           barred_words=HALF_TURN_ITERATION * matrix.COLUMNS):
+    """Decodes channel LLRs of shape (count, 40, 64) or (40, 64). Half turns are barred in the
+    first barred_words slip words, iterations 0 to 2, for all codewords or each its own (the
+    test vectors vary it)."""
     llr = np.asarray(llr, dtype=np.int64)
     if llr.ndim == 2:
         llr = llr[None]
     count = llr.shape[0]
     penalty = np.broadcast_to(np.asarray(penalty, dtype=np.int64), (count,))
     slip_enable = np.broadcast_to(np.asarray(slip_enable, dtype=bool), (count,))
+    barred_words = np.broadcast_to(np.asarray(barred_words, dtype=np.int64), (count,))
 
     posterior = 2 * llr
     state = CheckState(count)
@@ -190,8 +201,9 @@ def decode(llr, penalty=DEFAULT_PENALTY, slip_enable=True, iterations=matrix.ITE
             words = layer_update(posterior, state, layer, iteration == 0)
             for column, word in words.items():
                 if slip_layer(column) == layer:
+                    barred = slip_word(iteration, column) < barred_words
                     written, belief = slip_node(word, llr[:, column], previous, column, penalty,
-                                                iteration)
+                                                barred)
                     word = np.where(slip_enable[:, None], written, word)
                     current[:, column] = np.where(slip_enable[:, None], belief, current[:, column])
                 posterior[:, column] = word

@@ -16,6 +16,8 @@ ES_N0_DB = 16.0
 SLIP_ES_N0_DB = 18.0
 UNDECODABLE_ES_N0_DB = 13.0
 HALF_TURN_ES_N0_DB = 15.5
+BARRED_WORDS = decoder.HALF_TURN_ITERATION * matrix.COLUMNS
+BAR_CANDIDATES = 200
 CANDIDATES = 64
 MAX_BEATS = 250
 ONE_SLIP_STREAM = 8
@@ -160,6 +162,15 @@ def workload_set(rng):
     return beats
 
 
+def shows_bar_length(llr):
+    """True when the codeword's output beats change for every bar length from 96 to 160 slip
+    words other than 120."""
+    bars = [BARRED_WORDS] + [bar for bar in range(96, 161) if bar != BARRED_WORDS]
+    result = decoder.decode(np.repeat(llr[None], len(bars), axis=0), barred_words=np.array(bars))
+    reference = stream.output_beats(result, 0)
+    return all(stream.output_beats(result, index) != reference for index in range(1, len(bars)))
+
+
 def undecodable_set(rng):
     """Codewords that fail to decode, whose hard decisions and check counts follow small
     changes in the arithmetic that a decoded codeword hides. Penalty 0 leaves the slip states
@@ -177,7 +188,12 @@ def undecodable_set(rng):
     # Half turn at the end of the bar
     # Sent twice because a miscounted bar can depend on the cycle in which decoding starts,
     # and the two copies start at different times.
-    half_turn = pick_codewords(rng, 1, HALF_TURN_ES_N0_DB, slips=True, state=2, decodable=False)[0]
+    for _ in range(BAR_CANDIDATES):
+        half_turn = pick_codewords(rng, 1, HALF_TURN_ES_N0_DB, slips=True, state=2, decodable=False)[0]
+        if shows_bar_length(half_turn):
+            break
+    else:
+        raise RuntimeError("no half-turned codeword whose output shows the bar's length")
     beats.append(stream.configuration_beat(stream.DEFAULT_PENALTY, 1))
     beats += 2 * stream.codeword_beats(half_turn)
     beats.append(stream.status_request_beat())

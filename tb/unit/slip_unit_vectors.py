@@ -88,7 +88,7 @@ def main():
         for column in rng.permutation(matrix.COLUMNS):
             posterior, llr = random_words(rng, quiet=rng.integers(0, 2) == 0)
             written, belief = decoder.slip_node(posterior[None], llr[None], previous, int(column), penalty,
-                                                iteration)
+                                                np.array([iteration < decoder.HALF_TURN_ITERATION]))
             record = (CASE_KIND << 1356) | (iteration << 1214) | (penalty << 1206) | (int(column) << 1200)
             record |= pack(belief[0], 12) << 1152
             record |= pack(llr, 4) << 896
