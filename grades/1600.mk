@@ -23,7 +23,9 @@ GRADE_PERIOD_NS := $(shell echo $(GRADE_SDC_VARS) | tr ' ' '\n' | sed -n 's/^CLO
 # SYNTH_EFFORT: synthesis maps the logic-bound slip cones harder.
 # FLOW_SETUP_MARGIN_PS: setup repair before detailed routing aims this far
 # above zero, for what detailed routing takes.
-GRADE_FLOW_VARS := FLOW_SHIFT_SDC=constraints/shift.sdc SYNTH_EFFORT=high FLOW_SETUP_MARGIN_PS=10
+# FLOW_REGISTER_SINKS: register copies leave room for one more sink, which a
+# repair after the clock tree gave a write-back scheduler register.
+GRADE_FLOW_VARS := FLOW_SHIFT_SDC=constraints/shift.sdc SYNTH_EFFORT=high FLOW_SETUP_MARGIN_PS=10 FLOW_REGISTER_SINKS=30
 
 GRADE_SETTINGS := $(GRADE_SDC_VARS) $(GRADE_FLOW_VARS)
 $(foreach setting,$(GRADE_SETTINGS),$(eval export $(setting)))
