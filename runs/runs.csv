@@ -64,3 +64,10 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 064-release-2-1-signoff,dd78002,signoff,21.2,0.0,2.4,0,0,17104.0,111368
 065-release-2-5-signoff,eb93b57,signoff,47.4,0.0,7.9,0,0,17153.2,111463
 066-ci-of-releases-2,2a93ffa,ci,17.4,0.0,6.2,1 to 13 edges before repair,0,16982.9 to 17153.2,110624 to 112028
+067-layouts-of-the-new-matrix,e54c515 and 9a1bd4c,route (five parts),9.3,0.0,6.7,1 to 16 edges before repair,0,16855.2 to 17164.3,110641 to 111893
+068-release-3-3-signoff,9a1bd4c,signoff,15.8,0.0,6.8,0,0,16986.3,111370
+069-release-3-4-signoff,9a1bd4c,signoff,26.0,0.0,7.2,0,0,16960.2,111893
+070-release-3-2-signoff,9a1bd4c,signoff,23.3,0.0,7.1,0,0,17164.3,110891
+071-release-3-1-signoff,9a1bd4c,signoff,35.6,0.0,6.7,0,0,17106.9,110978
+072-release-3-5-signoff,9a1bd4c,signoff,27.0,0.0,7.5,0,0,16855.2,110641
+073-ci-of-releases-3,9a1bd4c,ci,9.3,0.0,6.7,1 to 16 edges before repair,0,16855.2 to 17164.3,110641 to 111893
