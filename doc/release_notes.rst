@@ -1,6 +1,53 @@
 Gateway-LDPC release notes
 ==========================
 
+Releases 3.1 to 3.5
+-------------------
+
+Releases 3.1 to 3.5 are releases 2.1 to 2.5 laid out anew from RTL with new shifts in its code, one for one: 3.1 is the 1.41 GHz part (with ECO 1 on its routed database), 3.2 the 1.6 GHz grade, 3.3 the low-power revision, 3.4 the low-power revision of the grade and 3.5 the compact derivative. Each keeps its ports, outline, pin places and order, macro places, M7 bands and locked limits, and is built and judged by the same make targets and sign-off configuration as the release it replaces. The ports, formats and every cycle count are unchanged. The code is not, so the encoder at the far end must use release 3's matrix (``python3 -m model.matrix`` prints it).
+
+What changed
+~~~~~~~~~~~~
+
+- The shifts of the code. In release 2's matrix, the half turns of columns 20 and 22 had the same syndrome, so a half turn of either read as one of the other under another message, and a half turn of columns 20 to 22 as column 21 alone. The matrix search now rejects two half-turn syndromes less than 64 checks apart, two quadrant-bit patterns with the same syndrome and a half turn equal to quadrant bits of two other columns, keeps the columns' layers and with them the schedule, and takes the ninth passing shift set (specification, Code, and run M04). The schedule and column ROMs and the vector sets are regenerated from it.
+- In the model, with 16 messages for every column and state, every quarter turn and 638 of 640 half turns are recovered, against 608 before, and no loss passes the parity check. With columns 20 to 22 half-turned, 54 of 64 codewords are recovered, against none, and none comes out as a wrong message with a clean parity check, against all 64. With transient slips, 6.5% of 2,000 codewords are lost at 15 dB and 5.0% at 17 dB, against 7.0% and 8.0% on the same draws, and 4 and 1 of them come out as a wrong message with a clean parity check, against 13 and 22 (run M04).
+- The bench's ``half_turns`` run, one of the sign-off's bench runs, sends codewords with columns 20 to 22 half-turned and with columns 20 and 22 half-turned alone under messages that differ in both columns' quadrant bits, and checks them against the sent messages and states. It fails on release 2's RTL. The ``one_slip`` run passes with all 120 codewords, so its pending row is gone. The undecodable set's half-turned codeword is drawn so that its output shows the length of the half-turn bar, which kills the slip unit's lead-count mutant again.
+- The 1.6 GHz grade copies registers at 30 sinks, as the low-power grade does, so that a repair after the clock tree cannot take a register past 32 (run 067).
+
+Sign-off
+~~~~~~~~
+
+Each part was laid out on the working build with ``THREADS=8`` (run 067) and judged there by a whole sign-off with ``--record``, one at a time, which gave it its rows in ``runs/signoff.csv``: release 3.3 in run 068, 3.4 in run 069, 3.2 in run 070, 3.1 in run 071 and 3.5 in run 072. Each passed on its first run with 29 checks. The own checks passed on every part's build (eight each), and equivalence with the RTL on every routed netlist. CI rebuilt every part's routed DEF byte for byte from a fresh clone of commit 9a1bd4c, and its lockstep, gates-open and gate pulse checks of both low-power revisions passed (run 073). ECO 1 still applies to release 3.1's routed database, so no ECO script was retired.
+
+==============================  ==========================  ==========================  ==========================  ==========================  ==========================
+figure                          release 3.1                 release 3.2                 release 3.3                 release 3.4                 release 3.5
+==============================  ==========================  ==========================  ==========================  ==========================  ==========================
+setup at SS / TT / FF           +35.6 / +155.2 / +196.0 ps  +23.3 / +110.8 / +149.1 ps  +15.8 / +125.1 / +172.6 ps  +26.0 / +119.3 / +158.6 ps  +27.0 / +158.2 / +195.1 ps
+hold at FF, both modes          +6.7 ps                     +7.1 ps                     +6.8 ps                     +7.2 ps                     +7.5 ps
+shift setup at SS               +501.9 ps                   +1,763.1 ps                 +1,748.2 ps                 +1,761.5 ps                 +1,753.0 ps
+power at TT, an estimate        258.6 mW                    291.4 mW                    203.0 mW                    227.1 mW                    200.9 mW
+static IR drop                  2.20% (15.4 mV)             2.44% (17.1 mV)             2.02% (14.1 mV)             2.25% (15.8 mV)             1.84% (12.9 mV)
+clock skew, mean latency at SS  13.6 ps, 275.7 ps           8.6 ps, 283.5 ps            15.6 ps, 282.2 ps           12.2 ps, 288.7 ps           15.1 ps, 287.7 ps
+tree before routing, SS         10.8 ps, 300.7 to 311.5 ps  8.9 ps, 307.6 to 316.5 ps   19.5 ps, 305.7 to 325.3 ps  15.8 ps, 311.1 to 326.9 ps  17.5 ps, 309.1 to 326.7 ps
+utilization, floorplan          62.24%                      62.11%                      62.17%                      62.16%                      70.07%
+cells, synthesized              99,736                      100,024                     99,459                      100,319                     99,459
+cells, routed                   110,978                     110,891                     111,370                     111,893                     110,641
+SLVT share                      8.87%                       17.38%                      7.89%                       15.61%                      7.73%
+cell area                       17,106.9 um2                17,164.3 um2                16,986.3 um2                16,960.2 um2                16,855.2 um2
+wire length                     842,299 um                  897,805 um                  893,209 um                  899,954 um                  806,807 um
+sign-off run                    run 071                     run 070                     run 068                     run 069                     run 072
+==============================  ==========================  ==========================  ==========================  ==========================  ==========================
+
+Not run for these releases: ``make signoff-*`` and ``make release-*`` from fresh clones, so the release bars (``--release``) and the whole flow with the views from an empty build folder; the timed scan capture tests; ``make timing-classes``, so the worst port alone is not given; ``make congestion-map`` and ``make spans``.
+
+Weaknesses and misses
+~~~~~~~~~~~~~~~~~~~~~
+
+Those of releases 2.5 to 1.0 below stand for the part that each replaces, except where a figure above replaces theirs, and the ``one_slip`` miss of release 2 is closed. Added:
+
+- The slip node still loses codewords with transient slips (6.5% at 15 dB and 5.0% at 17 dB in the model), and a few of them come out as a wrong message with a clean parity check (4 and 1 of 2,000), the ones at 15 dB on a codeword of weight 160 that the matrix checks do not cover (run M04).
+- The matrix was chosen among the first 14 shift sets that pass every check, by the model's recovery on seed 1, and the figures above come from seed 2. Other assignments of columns to layers were not searched.
+
 Releases 2.1 to 2.5
 -------------------
 
@@ -10,7 +57,7 @@ What changed
 ~~~~~~~~~~~~
 
 - The write-back counts a saturated Q as 48, so a converged column keeps its posterior at its limit from layer to layer instead of decaying (specification, Layer update). The slip node bars half turns in iterations 0 to 2 and divides its raw metrics by four (specification, Slip node). Model, specification and RTL changed together, the low-power patches apply unchanged, and formats, iterations and cycle counts are those of before (run M03).
-- Of noiseless codewords with one slipped column, the model recovers every quarter turn and 153 of 160 half turns, against 238 of 320 and 27 of 160 before. Half turns of columns 20 and 22 cannot be told apart by any decoder (their quadrant bits together form a codeword). With transient slips, 6.7% of codewords are lost at 15 dB and 7.0% at 17 dB, against 11.8% and 20.6% (run M03).
+- Of noiseless codewords with one slipped column, the model recovers every quarter turn and 153 of 160 half turns, against 238 of 320 and 27 of 160 before. In release 2's matrix the half turns of columns 20 and 22 had the same syndrome, so no decoder could tell them apart, and releases 3.1 to 3.5 mend the matrix. With transient slips, 6.7% of codewords are lost at 15 dB and 7.0% at 17 dB, against 11.8% and 20.6% (run M03).
 - The bench's ``one_slip`` run sends 120 noiseless codewords with one slipped column, every column and state, and checks the output against the sent message and states. It runs as ``make one-slip`` and ``make one-slip-low-power`` in CI, outside the sign-off's bench, and fails on four half turns (columns 20, 22, 25 and 28), which ``signoff/pending`` lists. The undecodable set gained a codeword that the half-turn bar's length changes, and the slip unit's unit bench follows the new node.
 - The handed-over SDC files hold the period and every budget as numbers: 625 ps in the grade's files and 709 ps in the others', whatever the reader's Tcl or environment holds. The check of the text refuses any variable, and the views check runs without the grade's variables.
 - Placement puts each port buffer back at its pin after timing-driven placement, so the Liberty model's lumped pins match the layout (run 055), and the floorplan keeps each part's frozen outline instead of deriving it from the synthesized area (run 056).
@@ -46,7 +93,7 @@ Weaknesses and misses
 
 Those of releases 1.5 to 1.0 below stand for the part that each replaces, except where a figure above replaces theirs. Added:
 
-- The ``one_slip`` bench run fails on four of 120 noiseless codewords, all half turns (columns 20, 22, 25 and 28). Half turns of columns 20 and 22 cannot be told apart by any decoder, and for column 22 the engine returns the column-20 reading with a clean parity check, so a wrong message passes the parity flag. The other two, and 9 of 760 other single half turns in the model (20 messages for each column), are a limit of the slip node's local decisions (run M03). ``signoff/pending`` lists the miss, and by the requirements' definition no part is signed off while it stands.
+- The ``one_slip`` bench run fails on four of 120 noiseless codewords, all half turns (columns 20, 22, 25 and 28). Half turns of columns 20 and 22 have the same syndrome in this matrix, and for column 22 the engine returns the column-20 reading with a clean parity check, so a wrong message passes the parity flag. The other two, and 9 of 760 other single half turns in the model (20 messages for each column), were lost by the slip node's local decisions (run M03). ``signoff/pending`` listed the miss, so no part of release 2 is signed off by the requirements' definition. Releases 3.1 to 3.5 replace them.
 - With transient slips of one to three columns, 6.7% of codewords are still lost at 15 dB and 7.0% at 17 dB, and persistent slips of most columns are not recovered (runs M03 and M01).
 - The mutant that holds a two-port wrapper's read register enabled still survives the bench, and the own bench alone catches 90% of the low-power RTL's mutants, as at release 1.3.
 - Release 2.1's hold slack at FF is +2.4 ps after the 8 ps uncertainty, against +7.1 ps in release 1.1, and its setup slack at SS +21.2 ps against +53.2 ps; the flow's route checks had given +7.1 ps and +17.4 ps (runs 056 and 064).

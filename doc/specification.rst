@@ -135,7 +135,7 @@ Finally, for each quadrant bit:
 
 Half turns wait until iteration 3. A half turn inverts all 32 quadrant bits of a column at full strength, and the columns that share its checks get messages against their own channel LLRs on the same bits. In a noiseless codeword such a column has exactly the evidence of the slipped one, mirrored, so in iteration 0 the node cannot tell them apart, and healthy columns used to turn with the slipped one. By iteration 3 the checks have corrected most of the slipped column's bits and its evidence stands out. The division by four in step 5 keeps a belief soft. The 32 evidence terms of a column come largely from the same few slipped columns, so their sum overstates how sure the column is, and a soft belief leaves a doubtful quadrant bit near 0 instead of turning it fully.
 
-The node decides each column from local evidence, so a few slipped codewords still end with a wrong word although no half turn has a twin in the code (Code). In the model, with 16 messages for every column and state, 2 of 640 single half turns were lost, neither with a clean parity check, and every quarter turn was recovered. With columns 20 to 22 half-turned together, 13 of 16 codewords were recovered (run M04).
+The node decides each column from local evidence, so a few slipped codewords still end with a wrong word although no half turn has a twin in the code (Code). In the model, with 16 messages for every column and state, 2 of 640 single half turns were lost, neither with a clean parity check, and every quarter turn was recovered. With columns 20 to 22 half-turned together, 54 of 64 codewords were recovered, none of the others with a clean parity check (run M04).
 
 With slip disabled for a codeword, the node passes ``P_new`` unchanged and stores nothing, and every slip estimate of that codeword reads 0.
 
@@ -485,7 +485,7 @@ The height steps by two rows, so the row count stays even. Utilization in run 01
 
 The outline is fixed from the RTL freeze on. Sign-off holds the die to it with a goal of at most 34,722 um2 on ``die_area_um2`` (263.52 x 131.76 um = 34,721.4 um2). The plan's estimate of 245 x 122 um rested on about 11,000 um2 of cells.
 
-The outline is frozen with the RTL. The floorplan takes its height as a setting (``FLOW_DIE_HEIGHT``, 131.76 um), so a later netlist changes the utilization and not the outline. The mended RTL of releases 2.1 to 2.4 starts at 62.02% to 62.43% (runs 055 and 056).
+The outline is frozen with the RTL. The floorplan takes its height as a setting (``FLOW_DIE_HEIGHT``, 131.76 um), so a later netlist changes the utilization and not the outline. The RTL of releases 3.1 to 3.4 starts at 62.11% to 62.24% (run 067).
 
 Bands and macro rows
 ~~~~~~~~~~~~~~~~~~~~
